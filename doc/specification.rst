@@ -1,0 +1,320 @@
+.. ===========================================================================
+.. specification.rst  Tuna-WGE design specification
+.. ===========================================================================
+
+===========================
+Tuna-WGE specification
+===========================
+
+1 Design
+========
+
+Tuna-WGE is the weight-gradient convolution engine of an on-device training
+NPU. It forms the 108 weight gradients of a 3x3, stride-1 convolution for
+one input channel against twelve output channels, directly from the
+activation plane and the twelve gradient planes of a layer. The block is a hierarchical
+hard macro on ASAP7, closed at 900 MHz, with twelve identical hardened tiles
+(``wge_tile``), a top (``wge_top``) and five SRAMs. The NPU carries four of
+them on one register ring.
+
+Its ports, registers, arithmetic and observable behaviour are specified in
+the interface specification, which is the reference for verification. This
+document gives the structure, the pipeline, the clocks, the floorplan and the
+budgets behind it.
+
+The levels are listed in the following table.
+
+=========  ============  =========  ======================  ==================
+Level      Module        Instances  Planned placed cells    Size limit (cells)
+=========  ============  =========  ======================  ==================
+tile       ``wge_tile``  12         26,000                  52,000
+top        ``wge_top``   1          15,000 own              30,000
+=========  ============  =========  ======================  ==================
+
+2 Arithmetic
+============
+
+The arithmetic is defined in section 3 of the interface specification and is
+bit-exact. The reference model (``model/wge_model.sv``) implements it with
+integer operations and is tested against hand-worked cases and against
+numpy's float32 arithmetic with the flush rules applied.
+
+Each element keeps four partial sums, indexed by the count of valid positions
+in the pass modulo four. The accumulation loop is exactly four cycles: the
+four-stage FP32 adder feeds its result back to its own input, and the loop
+advances only when a valid product arrives. The four pipeline registers
+therefore hold the four partial sums in flight, and the index follows the
+position count whatever the stalls. For the first four products of a pass the
+fed-back operand is replaced by +0.0. At the end of a pass the loop advances on
+every cycle, the four sums are captured by index, and the same adder forms
+``(s0 + s1) + (s2 + s3)``.
+
+3 Data flow and pipeline
+========================
+
+3.1 Array
+---------
+
+The tiles form three rows by four columns. Tile row ``r`` (0 north) holds
+kernel row ``ky = r``, and tile column ``c`` (0 west) holds output channels
+``3c`` to ``3c + 2``, one per lane. Each tile holds a three-tap window shift
+register and nine elements, one per kernel column and lane.
+
+Activation enters each tile row at the west of column 0 and moves east one
+tile per cycle. Gradients enter each column at the north of row 0 and move
+south one tile per cycle. The top delays row ``r``'s activation by ``r``
+cycles and column ``c``'s gradient by ``c`` cycles, so every tile sees
+matching operands. Finished sums drain east along each tile row.
+
+3.2 Slots
+---------
+
+The sequencer issues one slot per cycle while both streams supply data. A pass
+of W by H takes ``H * W + W + 1`` slots. Slot ``k`` carries activation pixel
+``k`` of the plane (+0.0 once ``k`` reaches ``H * W``) and gradient position
+``q = k - W - 1`` when ``0 <= q < H * W``. The incoming activation row is
+therefore one row ahead of the gradient row, and one pixel ahead within it.
+Tile row 2 takes the incoming row, and the two line buffers supply the two rows
+before it to tile rows 1 and 0. Rows outside the plane are replaced by +0.0,
+and the window masks the outer tap at the first and last column. Every slot carries a valid activation pixel, and a slot
+without a gradient position only shifts the windows.
+
+3.3 Line buffers
+----------------
+
+Each line buffer is a 256x32 SRAM holding two pixels a word, enough for rows
+of 512 pixels. In every pair of slots each buffer makes one read (the older
+row, for the tiles) and one write (the newer row, shifted down from the buffer
+above or from the input). When W is odd a row period of W cycles would need
+W + 1 accesses, so the last pixel of each odd row is kept in a 16-bit register
+beside each buffer and the macro holds only whole pairs. A word is always read
+before it is overwritten in the same row period.
+
+3.4 Fold and store
+------------------
+
+Each tile row drains its 36 results east as one 32-bit stream. Column 0
+drains first, and each tile forwards its west neighbour's stream and appends
+its own nine results after that stream's last word. The fold unit has one FP32
+adder for each store macro, and macro ``r`` holds kernel row ``r``. Two
+consecutive results of the row stream form one 64-bit word, which is read,
+added and written back (18 reads and 18 writes a macro per pass). The fold takes its input channel
+and mode from a fold command register that is loaded when the pass issues its
+last position, because the next pass's command is taken before the fold ends.
+
+3.5 Ordering rules
+------------------
+
+The drain and the fold cannot stall, so the sequencer guards them at the input.
+It issues the last position of a pass only when the previous pass has folded
+and no earlier readout is waiting or running. It issues the first gradient
+position of a pass no earlier than 16 cycles after the last position of the
+previous one, so that the combine has finished with the loop's adder. A
+readout starts only after every earlier pass has folded. A 56 by 56 workload
+never waits on either rule.
+
+3.6 Fill and drain budget
+-------------------------
+
+The cycles beyond the slots of a pass are estimated in the following table.
+The requirement is under 100 cycles beyond ``H * W + W``.
+
+=================================================  ===========
+Step                                               Cycles
+=================================================  ===========
+input registers, line buffer read, padding         4
+row and column skew, hops to tile (2, 3)           5
+feed pipeline from the strips to the array edge    3
+window, multiply, loop flush, combine              18
+drain of 36 results through four tiles             44
+fold read, add, write                              8
+total                                              82
+=================================================  ===========
+
+The testbench measures the pass time of a 56 by 56 plane as the cycles from
+the first accepted activation beat to the first word of a readout queued
+behind the pass. The limit is 3,291 cycles (3,136 + 56 + 99).
+
+4 Sizing
+========
+
+``LANES`` is a parameter of the tile (1 to 3, planned 2), and a tile holds
+``3 * LANES`` elements. The value nearest 26,000 cells per tile is kept. The
+first synthesis counted 8,792, 17,121 and 25,701 cells at 1, 2 and 3 lanes
+(26,515 placed at three lanes), so
+the tile has three lanes, and the rest of this document is written for
+``LANES = 3``. The gradient stream is then 192 bits wide, a pass covers twelve
+output channels (108 multiply-accumulates per cycle), and the store map takes
+18 words per input channel in each macro, so the store holds 14 input
+channels.
+
+5 Memories
+==========
+
+The five SRAMs are listed in the following table. Each sits behind a wrapper
+module.
+
+=============================  ===================  ============  ========================================
+Instance                       Macro                Size (um)     Contents
+=============================  ===================  ============  ========================================
+``u_linebuf0``, ``u_linebuf1``  ``fakeram7_256x32``  8.36 x 42.0   rows y and y-1, two pixels a word
+``u_store0`` to ``u_store2``   ``fakeram_256x64``   16.72 x 42.0  kernel row ky, address c * 18 + w
+=============================  ===================  ============  ========================================
+
+The macros have typical timing only, so they are derated by 10%, and every
+figure that depends on them is an estimate. The kit's simulation models OR
+each write into the old word, so the project carries its own models
+(``models/``), with the same ports, in which a write replaces the word. Read
+data is valid in the cycle after an access with ``ce_in`` high. All pins are
+on the west edge on M4 and need about 50 ps of hold at every corner.
+
+6 Clocks, resets and modes
+==========================
+
+The clocks are listed in the following table. Uncertainty is 35 ps for setup
+and 8 ps for hold, and OCV is 5% early and late. The constraints are in ps and
+fF.
+
+============  ============  ===============  ================  ====================================
+Clock         Port          Period (func)    Period (shift)    Contents
+============  ============  ===============  ================  ====================================
+``clk``       ``clk``       1111 ps          10000 ps          tiles, sequencer, line buffers, fold,
+                                                               store, readout
+``ring_clk``  ``ring_clk``  10000 ps         10000 ps          register ring and registers
+============  ============  ===============  ================  ====================================
+
+The two clocks are asynchronous. Commands cross from the ring domain to the
+core by a toggle handshake with held data, and status returns the same way.
+A reset of either domain resets both ends of every crossing, each end through
+its own synchronizer, and the held data has no reset, so a reset of one side
+alone can neither start nor replay a command. The status crossing sends the
+core's full status after every reset of the crossing and whenever it differs
+from the last acknowledged copy, and completion is kept as a count, so no
+completion is lost to a reset. ``rst_n`` and ``ring_rst_n`` are each
+synchronized by two flip-flops in their own domain and used as synchronous
+resets, so every flip-flop can be a scan flip-flop without reset (ASAP7 has no
+scan flip-flop with an asynchronous reset). The tile's ``rst_n`` is
+synchronous. What a reset of each domain alone does is given in section 8 of
+the interface specification.
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, with both
+clocks at 100 MHz. Every flip-flop is a scan flip-flop. Each tile has four
+chains, entering on its west edge and leaving on its east edge, and the top
+joins them through each tile row. The top's own flip-flops form separate
+chains, one clock domain each. Clock gates are the kit's ICG cells behind a
+wrapper, with the test enable on ``scan_en``.
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile is sized from its scan netlist, with 10% growth allowed for the clock
+tree and repair, at 60% utilization and a height of about 1.2 times its width.
+Sizes, channels and the array origin lie on a grid of 0.432 um in x (nine M5
+pitches, eight placement sites) and 2.16 um in y (45 M4 pitches, eight rows).
+The first estimate is 72.144 by 86.4 um, with channels of 5.184 um between
+columns and 4.32 um between rows. Each east pin sits at the same y as its west
+partner, on M4, and each south pin at the same x as its north partner, on M5.
+All tiles are placed R0, so every hop crosses its channel straight on one
+track. The tile routes M1 to M6. Its grid has M1 and M2 rails and M5 and M6
+straps, with its supply pins on M6.
+
+7.2 Top
+-------
+
+The top's outline is an L. The tensor DMA takes the northwest corner, a
+quarter of the width and a third of the height, and nothing of the block lies
+there: the notch carries placement and routing blockages on every layer, and
+the abstract leaves it free. The regions for the first estimate of 486 by
+284 um, with the notch at x below 121.5 and y above 189.3, are listed in the
+following table.
+
+=============  =====================================  ==================================================
+Region         Place (um)                             Contents
+=============  =====================================  ==================================================
+tile array     x 131.5 to 435.6, y 6 to 273.8         12 tiles, row 0 beside the notch
+feed channel   x 121.5 to 131.5                       activation feed of row 0 from the line buffers
+west strip     x 0 to 121.5, y 0 to 189.3             activation entry, sequencer, line buffers, ring,
+                                                      registers, crossings, reset synchronizers
+north strip    y 273.8 to 284, east of the notch      gradient entry registers and column skew
+east strip     x 435.6 to 486                         fold adders, store macros beside their tile rows,
+                                                      pins facing west, readout
+south edge     y 0                                    ring, scan, clocks and resets
+=============  =====================================  ==================================================
+
+The top routes M1 to M7 and keeps M8 and M9 for power. Its M7 straps cross the
+tiles' M6 pins, and its M8 and M9 straps carry the supply to its own pins on
+M9.
+
+7.3 Power
+---------
+
+The static IR-drop limit of 3% per rail is shared as 1% in the tile and 2% in
+the top, because the drops of the two levels add. Each SRAM is taken at 3 mW
+(an estimate; its Liberty gives 2.6 mW when clocked every cycle). The top's
+analysis loads each tile with the power of the tile's own workload run, drawn
+at the tile's M6 supply pins, so the current of the twelve tiles flows through
+the top's straps in the analysis.
+
+8 Budgets and timing
+====================
+
+8.1 Tile hops
+-------------
+
+Every tile-to-tile hop is one cycle, register to register across the channel.
+A hop has ``1111 - 35 - 30 = 1046`` ps at SS after the setup uncertainty and
+the neighbour skew of 30 ps. Each tile keeps 400 ps inside (clock to output
+and output buffer in the launching tile, input buffer, hold delay and setup in
+the receiving one), which leaves 246 ps for the channel. Seen from either
+tile, the outside of the hop is therefore ``400 + 246 + 30 = 676`` ps, and
+that is the tile's input and output delay (``-max``) against the mean clock
+arrival at its registers.
+
+For hold, the launching tile guarantees at least 20 ps from its clock to its
+output pin at FF (output ``-min`` of -20 ps). With the neighbour skew of 30 ps
+the data can reach the receiving tile's input 10 ps before its mean clock
+edge (input ``-min`` of -10 ps), so the receiving tile's flow adds the hold
+delay on its inputs. Flat timing across the hierarchy checks both at SS and FF.
+
+8.2 Skew
+--------
+
+Skew is at most 100 ps across tiles and top. Neighbouring tiles are planned
+within 30 ps, and so are the top's registers at the array edges (the feeds of
+column 0 and row 0, the drain capture and the scan joins) and the tile
+registers that they face. The top's clock tree is balanced to the tiles' clock
+pins by the insertion delay that the tile's timing view gives.
+
+8.3 Top ports
+-------------
+
+The port budgets of the top are those of the following table, against the mean
+clock arrival at the port registers.
+
+==================  ============  ============  =======================
+Interface           Input (ps)    Output (ps)   Reason
+==================  ============  ============  =======================
+activation          445           445           tensor DMA adjacent
+gradient            500           500
+readout             555           555           optimizer farther off
+register ring       4000          4000          100 MHz ring
+scan (shift mode)   4000          4000
+==================  ============  ============  =======================
+
+The top's long feeds (row 0 around the notch, the gradient entry, the drain
+into the fold) carry pipeline registers whose latency the sequencer
+compensates.
+
+9 Verification
+==============
+
+The self-checking top-level testbench (``tb/wge_top_tb.sv``) is written from
+the interface specification and compares every readout word with the
+reference model. Its runs are listed in the design review record together with
+the findings that each covers. The project's own scripts cover scan shift
+through every chain, the four-state check after reset, flat timing,
+utilization, skew, SLVT share (at most 25%), channel width (at most 10 um), pin
+alignment and pin edges.

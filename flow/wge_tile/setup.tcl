@@ -1,0 +1,54 @@
+# ============================================================================
+# setup.tcl  wge_tile flow settings
+# ============================================================================
+
+set design  wge_tile
+set sdc     constraints/wge_tile_func.sdc
+set netlist build/synth/wge_tile.v
+set build   build/wge_tile
+
+# A variant (another LANES value) runs from its own netlist into its own folder
+if {[info exists ::env(TILE_NETLIST)]} { set netlist $::env(TILE_NETLIST) }
+if {[info exists ::env(TILE_BUILD)]}   { set build   $::env(TILE_BUILD) }
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilisation 0.60
+set growth             1.10
+set aspect             1.2
+set grid_x             0.432
+set grid_y             2.16
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains 4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root    BUFx12_ASAP7_75t_R
+set setup_margin  20
+set hold_margin   10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# M6 carries the supply pins and is the top layer of the tile
+set signal_layers M2-M6
+set clock_layers  M4-M6
+
+source flow/lib/stage.tcl
+set_thread_count 4
