@@ -80,7 +80,7 @@ TILE_NETLIST ?= build/synth/wge_tile.v
 export TILE_BUILD := $(TILE)
 export TILE_NETLIST
 
-FLOW_LIB   := $(wildcard flow/lib/*.tcl)
+FLOW_LIB   := flow/lib/kit.tcl flow/lib/stage.tcl
 TILE_SETUP := flow/wge_tile/setup.tcl $(FLOW_LIB) $(SS_LIBS) $(FF_LIBS)
 TILE_SDC   := constraints/wge_tile_func.sdc
 
@@ -88,7 +88,7 @@ $(TILE)/2_floorplan.odb: $(TILE_NETLIST) flow/wge_tile/floorplan.tcl flow/scan/s
 	@mkdir -p $(@D)/logs
 	$(OPENROAD) flow/wge_tile/floorplan.tcl 2>&1 | tee $(@D)/logs/2_floorplan.log
 
-$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/scan/stitch.tcl $(TILE_SETUP) $(TILE_SDC)
+$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/lib/place.tcl flow/scan/stitch.tcl $(TILE_SETUP) $(TILE_SDC)
 	DESIGN=wge_tile $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(@D)/logs/3_place.log
 
 $(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/wge_tile/clock.tcl $(TILE_SETUP) $(TILE_SDC)
@@ -97,7 +97,7 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/wge_tile/clock.tcl $(TILE_SETUP) $(T
 $(TILE)/4_eco.odb: $(TILE)/4_cts.odb flow/wge_tile/eco.tcl $(TILE_SETUP) $(TILE_SDC)
 	$(OPENROAD) flow/wge_tile/eco.tcl 2>&1 | tee $(@D)/logs/4_eco.log
 
-tile: $(TILE)/4_eco.odb tile_check runs/wge_tile_place.png
+tile: $(TILE)/4_eco.odb tile_check runs/wge_tile_place.png tile_final
 
 tile_floorplan: $(TILE)/2_floorplan.odb
 tile_place:     $(TILE)/3_place.odb
@@ -112,11 +112,55 @@ runs/wge_tile_place.png: $(TILE)/3_place.odb
 	convert $(TILE)/images/3_place.png -resize 600x600 -colors 16 -strip PNG8:$@
 
 # ----------------------------------------------------------------------------
+# wge_tile routing and hand-off
+# ----------------------------------------------------------------------------
+
+$(TILE)/5_route.odb: $(TILE)/4_eco.odb flow/lib/route.tcl $(TILE_SETUP) $(TILE_SDC)
+	DESIGN=wge_tile $(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/5_route.odb flow/lib/finish.tcl $(TILE_SETUP) $(TILE_SDC)
+	DESIGN=wge_tile ROUTED_STAGE=5_route $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_final.log
+
+# The layer file names its LEFs relative to the DEF's folder, so it is made
+# for the build folder at run time
+KIT       := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+KIT_GDS   := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+KLAYOUT   ?= klayout
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def
+	@mkdir -p $(@D)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(@D)/objects/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(@D)
+	$(KLAYOUT) -zz -rd design_name=wge_tile -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/objects/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/logs/6_gds.log
+
+# Views of the routed tile, one session per corner. The LEF and the SS and FF
+# views come from the rules of the top's makefile.
+TILE_VIEW_STAGE ?= 6_final
+TT_LIBS         := $(call lib_names,TT)
+
+$(TILE)/views/wge_tile_tt.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/wge_tile/abstract.tcl $(TILE_SDC) $(TT_LIBS)
+	@mkdir -p $(@D)
+	STAGE=6_final CORNER=TT $(OPENROAD) flow/wge_tile/abstract.tcl 2>&1 | tee $(TILE)/logs/views_tt.log
+
+tile_views: $(addprefix $(TILE)/views/wge_tile,.lef _ss.lib _ff.lib _tt.lib)
+
+runs/wge_tile_route.png: $(TILE)/6_final.odb
+	convert $(TILE)/images/6_final.png -resize 600x600 -colors 16 -strip PNG8:$@
+
+tile_route: $(TILE)/5_route.odb
+tile_final: $(TILE)/6_final.gds tile_views runs/wge_tile_route.png
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
 clean_tile:
-	rm -rf $(TILE)/*.odb $(TILE)/logs $(TILE)/reports $(TILE)/images $(TILE)/scan_chains.txt
+	rm -rf $(TILE)/*.odb $(TILE)/6_final.* $(TILE)/objects $(TILE)/logs $(TILE)/reports $(TILE)/images \
+	  $(TILE)/scan_chains.txt
 
 clean_synth:
 	rm -rf build/synth
@@ -124,4 +168,10 @@ clean_synth:
 FORCE:
 
 .PHONY: libs synth lanes tile tile_floorplan tile_place tile_cts tile_eco tile_check \
-        clean_tile clean_synth FORCE
+        tile_route tile_final tile_views clean_tile clean_synth FORCE
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+include flow/wge_top/top.mk

@@ -267,8 +267,9 @@ end through its own synchronizer, and the data that it holds has no reset.
 8.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low, and until the third rising edge of ``clk`` after it
-rises, the core is in reset. ``act_tready``, ``grad_tready`` and
+The core enters reset by the third rising edge of ``clk`` after ``rst_n``
+falls, and stays in reset until the third rising edge of ``clk`` after it
+rises. ``act_tready``, ``grad_tready`` and
 ``rd_tvalid`` are low. The current pass, its fold and any readout are
 abandoned, the command waiting in the crossing is dropped, and the status
 counts and error flags are cleared. Store and line buffer contents are kept,
@@ -281,8 +282,9 @@ its status.
 8.2 Ring reset alone
 --------------------
 
-While ``ring_rst_n`` is low, and until the third rising edge of ``ring_clk``
-after it rises, the ring node is in reset. ``ring_out_valid`` is low, and a
+The ring node enters reset by the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls, and stays in reset until the third rising edge of
+``ring_clk`` after it rises. ``ring_out_valid`` is low, and a
 packet that arrives is dropped without a response. ``CMD`` (read) and
 ``STATUS`` read 0. A command waiting in the crossing is dropped: it never
 starts, and no command is started twice. A pass, fold or readout that the core

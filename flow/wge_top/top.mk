@@ -1,0 +1,74 @@
+# ============================================================================
+# top.mk  wge_top synthesis, physical stages and tile views
+# ============================================================================
+
+TOP        := build/wge_top
+TILE_VIEWS := build/wge_tile/views
+TILE_RTL   := $(RTL_DIR)/wge_tile.v
+TOP_RTL    := $(filter-out $(TILE_RTL),$(RTL))
+SRAM_LIBS  := $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram_256x64.lib
+
+# The routed tile replaces this once it exists
+TILE_VIEW_STAGE ?= 4_cts
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+
+# One session per corner, so that each view carries only its own corner
+$(TILE_VIEWS)/wge_tile.lef $(TILE_VIEWS)/wge_tile_ss.lib &: $(TILE)/$(TILE_VIEW_STAGE).odb flow/wge_tile/abstract.tcl constraints/wge_tile_func.sdc $(SS_LIBS)
+	@mkdir -p $(TILE_VIEWS) $(TILE)/logs
+	STAGE=$(TILE_VIEW_STAGE) CORNER=SS $(OPENROAD) flow/wge_tile/abstract.tcl 2>&1 | tee $(TILE)/logs/views_ss.log
+
+$(TILE_VIEWS)/wge_tile_ff.lib: $(TILE)/$(TILE_VIEW_STAGE).odb flow/wge_tile/abstract.tcl constraints/wge_tile_func.sdc $(FF_LIBS)
+	@mkdir -p $(TILE_VIEWS) $(TILE)/logs
+	STAGE=$(TILE_VIEW_STAGE) CORNER=FF $(OPENROAD) flow/wge_tile/abstract.tcl 2>&1 | tee $(TILE)/logs/views_ff.log
+
+TILE_VIEW_FILES := $(TILE_VIEWS)/wge_tile.lef $(TILE_VIEWS)/wge_tile_ss.lib $(TILE_VIEWS)/wge_tile_ff.lib
+
+tile-views: $(TILE_VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# 1_synth
+# ----------------------------------------------------------------------------
+
+$(TOP)/1_synth.v: $(TOP_RTL) $(TILE_RTL) flow/wge_top/synth.tcl $(SYNTH_SCRIPTS) $(SS_LIBS)
+	@mkdir -p $(TOP)/logs
+	DESIGN=wge_top PARAMETERS="" TILE_RTL=$(TILE_RTL) MACRO_LIBS="$(SRAM_LIBS)" \
+	RTL_FILES="$(TOP_RTL)" SYNTH_LIBS="$(SS_LIBS)" NETLIST=$@ \
+	$(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/wge_top/synth.tcl
+
+top-synth: $(TOP)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Physical stages
+# ----------------------------------------------------------------------------
+
+TOP_SETUP := flow/wge_top/setup.tcl $(FLOW_LIB) $(SS_LIBS) $(FF_LIBS) $(TILE_VIEW_FILES)
+TOP_SDC   := constraints/wge_top_func.sdc constraints/wge_top_shift.sdc
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/wge_top/floorplan.tcl flow/scan/swap.tcl $(TOP_SETUP) $(TOP_SDC)
+	@mkdir -p $(@D)/logs
+	$(OPENROAD) flow/wge_top/floorplan.tcl 2>&1 | tee $(@D)/logs/2_floorplan.log
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/wge_top/place.tcl flow/wge_top/stitch.tcl $(TOP_SETUP) $(TOP_SDC)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/wge_top/place.tcl 2>&1 | tee $(@D)/logs/3_place.log
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/wge_top/clock.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(OPENROAD) flow/wge_top/clock.tcl 2>&1 | tee $(@D)/logs/4_cts.log
+
+$(TOP)/4_eco.odb: $(TOP)/4_cts.odb flow/wge_top/eco.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(OPENROAD) flow/wge_top/eco.tcl 2>&1 | tee $(@D)/logs/4_eco.log
+
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place:     $(TOP)/3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-eco:       $(TOP)/4_eco.odb
+
+top-check: $(TOP)/3_place.odb
+	$(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_top_floorplan.log
+
+clean-top:
+	rm -rf $(TOP)
+
+.PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-check clean-top
