@@ -52,3 +52,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the four chains are stitched after placement; scan_en is 0 in functional mode"
+
+# ----------------------------------------------------------------------------
+# Memories of the surrounding top, for the bench
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]

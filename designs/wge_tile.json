@@ -1,0 +1,82 @@
+{
+  "top": "wge_tile",
+  "files": [
+    "rtl/wge_clock_gate.v",
+    "rtl/wge_elem.v",
+    "rtl/wge_fp_add.v",
+    "rtl/wge_fp_mul.v",
+    "rtl/wge_prefix_add.v",
+    "rtl/wge_register.v",
+    "rtl/wge_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wge_top_tb",
+    "files": [
+      "rtl/wge_cmd_cdc.v",
+      "rtl/wge_delay.v",
+      "rtl/wge_delay_reset.v",
+      "rtl/wge_fold.v",
+      "rtl/wge_grad_entry.v",
+      "rtl/wge_linebuf.v",
+      "rtl/wge_linebuf_ram.v",
+      "rtl/wge_readout.v",
+      "rtl/wge_reset_sync.v",
+      "rtl/wge_ring_node.v",
+      "rtl/wge_seq.v",
+      "rtl/wge_status_cdc.v",
+      "rtl/wge_store_ram.v",
+      "rtl/wge_stream_in.v",
+      "rtl/wge_sync.v",
+      "rtl/wge_top.v",
+      "model/wge_model.sv",
+      "tb/wge_top_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "instance": "dut.u_tile_r0_c0",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=modes",
+      "+test=backpressure",
+      "+test=small",
+      "+test=wide",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=commands",
+      "+test=malformed",
+      "+test=special"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wge_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wge_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
