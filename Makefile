@@ -17,6 +17,8 @@ OPENROAD ?= openroad -exit -no_init -no_splash
 
 RTL_DIR  ?= rtl
 RTL      := $(sort $(wildcard $(RTL_DIR)/*.v))
+TILE_SOURCES := $(addprefix $(RTL_DIR)/,wge_prefix_add.v wge_fp_mul.v wge_fp_add.v wge_register.v \
+                  wge_clock_gate.v wge_elem.v wge_tile.v)
 LANES    ?= 3
 
 # ----------------------------------------------------------------------------
@@ -46,9 +48,9 @@ build/synth/%.lanes: FORCE
 	@mkdir -p $(@D)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-build/synth/wge_tile.v: $(RTL) $(SYNTH_SCRIPTS) $(SS_LIBS) build/synth/wge_tile.lanes
+build/synth/wge_tile.v: $(TILE_SOURCES) $(SYNTH_SCRIPTS) $(SS_LIBS) build/synth/wge_tile.lanes
 	DESIGN=wge_tile PARAMETERS="LANES $(LANES)" \
-	RTL_FILES="$(RTL)" SYNTH_LIBS="$(SS_LIBS)" NETLIST=$@ \
+	RTL_FILES="$(TILE_SOURCES)" SYNTH_LIBS="$(SS_LIBS)" NETLIST=$@ \
 	$(YOSYS) -q -l build/synth/wge_tile.log -c flow/synth/synth.tcl
 
 synth: build/synth/wge_tile.v
@@ -56,10 +58,10 @@ synth: build/synth/wge_tile.v
 # Tile size at each LANES value, for the sizing decision
 LANES_SWEEP := $(foreach n,1 2 3,build/synth/lanes/wge_tile_lanes$(n).v)
 
-build/synth/lanes/wge_tile_lanes%.v: $(RTL) $(SYNTH_SCRIPTS) $(SS_LIBS)
+build/synth/lanes/wge_tile_lanes%.v: $(TILE_SOURCES) $(SYNTH_SCRIPTS) $(SS_LIBS)
 	@mkdir -p $(@D)
 	DESIGN=wge_tile PARAMETERS="LANES $*" \
-	RTL_FILES="$(RTL)" SYNTH_LIBS="$(SS_LIBS)" NETLIST=$@ \
+	RTL_FILES="$(TILE_SOURCES)" SYNTH_LIBS="$(SS_LIBS)" NETLIST=$@ \
 	$(YOSYS) -q -l $(basename $@).log -c flow/synth/synth.tcl
 
 lanes: $(LANES_SWEEP)
@@ -137,8 +139,8 @@ $(TILE)/6_final.gds: $(TILE)/6_final.def
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/objects/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/logs/6_gds.log
 
-# Views of the routed tile, one session per corner. The LEF and the SS and FF
-# views come from the rules of the top's makefile.
+# Views of the routed tile, one OpenROAD run per corner. The LEF and the SS
+# and FF views come from the rules of the top's makefile.
 TILE_VIEW_STAGE ?= 6_final
 TT_LIBS         := $(call lib_names,TT)
 
@@ -175,3 +177,41 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 include flow/wge_top/top.mk
+
+# ----------------------------------------------------------------------------
+# Model and checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+CI_OUT  := build/signoff/ci
+
+# Reference model against its hand-worked cases and the numpy vectors
+model-test:
+	@mkdir -p build/model
+	verilator --binary -Wno-fatal --top-module test_model model/wge_model.sv model/test_model.sv \
+	  --Mdir build/model -o test_model > build/model/build.log
+	build/model/test_model | tee build/model/test_model.log
+	grep -q '^MODEL PASS' build/model/test_model.log
+
+# Placed block against its constraints, macros and supplies
+check-placed-tile: $(TILE)/3_place.odb
+	BLOCK=wge_tile $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(TILE)/logs/check_placed.log
+	! grep -E 'STA-[0-9]+.*(not found|matched nothing)' $(TILE)/logs/check_placed.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-function:
+	$(SIGNOFF) run signoff/wge_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/wge_top_function
+	$(SIGNOFF) run signoff/wge_tile.toml --only lock,design,bench -j 8 --out $(CI_OUT)/wge_tile_function
+
+ci-tile: tile_place tile_check check-placed-tile
+
+ci-early: ci-tile top-synth
+	$(SIGNOFF) run signoff/wge_tile.toml --early $(TILE)/3_place.odb -j 8 --out $(CI_OUT)/wge_tile_early
+	$(SIGNOFF) run signoff/wge_top.toml --early $(TOP)/1_synth.v -j 8 --out $(CI_OUT)/wge_top_early
+
+ci: model-test ci-function ci-tile ci-early
+
+.PHONY: model-test check-placed-tile ci-function ci-tile ci-early ci

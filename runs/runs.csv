@@ -1,12 +1,16 @@
-run,design,lanes,stage,cells,cell_area_um2,tile_um,utilisation,setup_wns_ps,setup_tns_ps,hold_wns_ps,record
-first_synthesis,wge_tile,1,1_synth,8792,1115.4,,,,,,first_synthesis.rst
-first_synthesis,wge_tile,2,1_synth,17121,2158.1,,,,,,first_synthesis.rst
-first_synthesis,wge_tile,3,1_synth,25701,3225.2,,,,,,first_synthesis.rst
-abc_default,wge_tile,2,3_place,18382,2414.4,60.048 x 73.440,0.552,-52.1,-254.2,-7.6,first_synthesis.rst
-abc_delay,wge_tile,2,3_place,17843,,60.048 x 73.440,0.542,23.8,0.0,-9.5,first_synthesis.rst
-tile_lanes2,wge_tile,2,3_place,17872,2373.4,60.048 x 73.440,0.542,20.4,0.0,-8.8,wge_tile_place.rst
-tile_lanes2,wge_tile,2,4_cts,19079,2519.0,60.048 x 73.440,0.575,16.1,0.0,10.0,wge_tile_place.rst
-wge_tile_place,wge_tile,3,2_floorplan,26681,3507.6,73.008 x 88.560,0.546,,,,wge_tile_place.rst
-wge_tile_place,wge_tile,3,3_place,26515,3528.7,73.008 x 88.560,0.549,20.7,0.0,-8.2,wge_tile_place.rst
-wge_tile_place,wge_tile,3,4_cts,28264,3737.7,73.008 x 88.560,0.582,2.7,0.0,10.0,wge_tile_place.rst
-wge_tile_place,wge_tile,3,4_eco,28264,3737.7,73.008 x 88.560,0.582,2.3,0.0,10.0,wge_tile_place.rst
+run,design,lanes,stage,cells,cell_area_um2,tile_um,utilisation,setup_wns_ps,setup_tns_ps,hold_wns_ps,record,overflow,drc_violations
+first_synthesis,wge_tile,1,1_synth,8792,1115.4,,,,,,first_synthesis.rst,,
+first_synthesis,wge_tile,2,1_synth,17121,2158.1,,,,,,first_synthesis.rst,,
+first_synthesis,wge_tile,3,1_synth,25701,3225.2,,,,,,first_synthesis.rst,,
+abc_default,wge_tile,2,3_place,18382,2414.4,60.048 x 73.440,0.552,-52.1,-254.2,-7.6,first_synthesis.rst,,
+abc_delay,wge_tile,2,3_place,17843,,60.048 x 73.440,0.542,23.8,0.0,-9.5,first_synthesis.rst,,
+tile_lanes2,wge_tile,2,3_place,17872,2373.4,60.048 x 73.440,0.542,20.4,0.0,-8.8,wge_tile_place.rst,,
+tile_lanes2,wge_tile,2,4_cts,19079,2519.0,60.048 x 73.440,0.575,16.1,0.0,10.0,wge_tile_place.rst,,
+wge_tile_place,wge_tile,3,2_floorplan,26681,3507.6,73.008 x 88.560,0.546,,,,wge_tile_place.rst,,
+wge_tile_place,wge_tile,3,3_place,26515,3528.7,73.008 x 88.560,0.549,20.7,0.0,-8.2,wge_tile_place.rst,,
+wge_tile_place,wge_tile,3,4_cts,28264,3737.7,73.008 x 88.560,0.582,2.7,0.0,10.0,wge_tile_place.rst,,
+wge_tile_place,wge_tile,3,4_eco,28264,3737.7,73.008 x 88.560,0.582,2.3,0.0,10.0,wge_tile_place.rst,,
+wge_tile_route,wge_tile,3,5_1_grt_before_repair,28234,3734.1,73.008 x 88.560,0.581,-20.2,-96.9,6.4,wge_tile_route.rst,0,
+wge_tile_route,wge_tile,3,5_1_grt,28266,3736.7,73.008 x 88.560,0.581,0.7,0.0,10.1,wge_tile_route.rst,0,
+wge_tile_route,wge_tile,3,5_route,28266,3736.7,73.008 x 88.560,0.581,,,,wge_tile_route.rst,,0
+wge_tile_route,wge_tile,3,6_final,28266,3736.7,73.008 x 88.560,0.581,31.5,0.0,7.9,wge_tile_route.rst,,0

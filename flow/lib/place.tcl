@@ -19,6 +19,9 @@ detailed_placement
 check_placement
 optimize_mirroring
 
+# Port and repair buffers arrive with their supply pins unconnected
+global_connect
+
 estimate_parasitics -placement
 report_stage 3_place
 save_stage 3_place

@@ -41,4 +41,5 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_clock_skew -setup > $build/reports/4_cts.skew.txt
 report_clock_skew -hold >> $build/reports/4_cts.skew.txt
+global_connect
 save_stage 4_cts

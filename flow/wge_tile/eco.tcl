@@ -11,4 +11,5 @@ check_placement
 
 estimate_parasitics -placement
 report_stage 4_eco
+global_connect
 save_stage 4_eco

@@ -1,0 +1,69 @@
+# ============================================================================
+# finish.tcl  Fill, final views and extracted timing
+# ============================================================================
+
+source flow/$::env(DESIGN)/setup.tcl
+set ::clock_tree_built 1
+open_stage $::env(ROUTED_STAGE)
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Both Vt flavours are listed because the placer wants fill of the implant
+# on either side of each gap
+filler_placement {DECAP* FILLER*}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+save_stage 6_final
+write_def $build/6_final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it runs only after the database
+# and the DEF are written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# The kit has one set of rules, read once for each corner
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+
+report_stage 6_final
+report_clock_skew -setup > $build/reports/6_final.skew.txt
+report_clock_skew -hold >> $build/reports/6_final.skew.txt
+
+# ----------------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------------
+
+# Power comes from the timer's default activity, so this is an estimate
+# until a workload run gives the real toggle rates
+foreach {corner supply} {slow 0.63 fast 0.77} {
+    report_power -scene $corner > $build/reports/6_final.power_$corner.txt
+    set_pdnsim_net_voltage -net VDD -voltage $supply -corner $corner
+    set_pdnsim_net_voltage -net VSS -voltage 0 -corner $corner
+    analyze_power_grid -net VDD -corner $corner
+    analyze_power_grid -net VSS -corner $corner
+}
+
+file mkdir $build/images
+save_image -width 800 $build/images/6_final.png
