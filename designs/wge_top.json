@@ -83,8 +83,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/wge_top_func.sdc",
-      "constraints/wge_top_shift.sdc"
+      "constraints/wge_top_func.sdc"
     ]
   },
   "goal": {

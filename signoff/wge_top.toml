@@ -31,7 +31,7 @@ sdc  = ["constraints/wge_top_shift.sdc"]
 name = "wge_tile"
 lef  = "build/wge_tile/views/wge_tile.lef"
 gds  = "build/wge_tile/6_final.gds"
-lib  = { slow = "build/wge_tile/views/wge_tile_ss.lib", fast = "build/wge_tile/views/wge_tile_ff.lib", typical = "build/wge_tile/views/wge_tile_ss.lib" }
+lib  = { slow = "build/wge_tile/views/wge_tile_ss.lib", fast = "build/wge_tile/views/wge_tile_ff.lib", typical = "build/wge_tile/views/wge_tile_tt.lib" }
 
 [[macro]]
 name  = "fakeram7_256x32"
