@@ -125,11 +125,14 @@ module wge_top_tb;
     localparam int FAULT_MISSING = 1;
     localparam int FAULT_EARLY   = 2;
 
-    localparam int DATA_NORMAL    = 0;
-    localparam int DATA_ZERO      = 1;
-    localparam int DATA_RANGE     = 2;
-    localparam int DATA_NONFINITE = 3;
-    localparam int DATA_CANCEL    = 4;
+    localparam int DATA_NORMAL        = 0;
+    localparam int DATA_ZERO          = 1;
+    localparam int DATA_RANGE         = 2;
+    localparam int DATA_NONFINITE     = 3;
+    localparam int DATA_CANCEL        = 4;
+    localparam int DATA_ZERO_PIXELS   = 5;
+    localparam int DATA_CARRY         = 6;
+    localparam int DATA_NEGATIVE_ZERO = 7;
 
     localparam int READY_ALWAYS = 0;
     localparam int READY_TOGGLE = 1;
@@ -233,6 +236,7 @@ module wge_top_tb;
             logic [15:0]  value;
             logic [191:0] word;
             logic [191:0] pair;
+            logic [11:0]  signs;
 
             pixels = width * height;
             act    = new[pixels];
@@ -276,6 +280,59 @@ module wge_top_tb;
                                     value = {value[15], 8'($urandom_range(190, 150)), value[6:0]};
                                 word[16 * o +: 16] = value;
                                 pair[16 * o +: 16] = value ^ 16'h8000;
+                            end
+                            grad[position]     = word;
+                            grad[position + 4] = pair;
+                        end
+                    end
+                end
+            end
+
+            // Zero and subnormal pixels against gradients of 2.0 or more. A zero
+            // pixel read as a tiny normal would give a product in the normal range.
+            if (kind == DATA_ZERO_PIXELS) begin
+                for (int n = 0; n < pixels; n++) begin
+                    act[n] = random_zero();
+                    for (int o = 0; o < OUTPUTS; o++)
+                        word[16 * o +: 16] = random_value(128, 254);
+                    grad[n] = word;
+                end
+            end
+
+            // Groups of four positions alternate between gradients of +-1.0 and
+            // opposite ones below 2^-26, so a partial sum of 1.0 or 2.0 minus such
+            // a product rounds back up with a carry out of the significand.
+            if (kind == DATA_CARRY) begin
+                signs = 12'($urandom);
+                for (int n = 0; n < pixels; n++) begin
+                    act[n] = 16'h3F80;
+                    for (int o = 0; o < OUTPUTS; o++) begin
+                        if ((n / 4) % 2 == 0)
+                            word[16 * o +: 16] = {signs[o], 8'd127, 7'd0};
+                        else
+                            word[16 * o +: 16] = {~signs[o], 8'($urandom_range(100, 87)), 7'($urandom)};
+                    end
+                    grad[n] = word;
+                end
+            end
+
+            // Positions n and n + 4 of a row carry -(1 + f) * 2^-126 and a smaller
+            // +(1 + g) * 2^-126 under pixels of 1.0, so each partial sum of the
+            // centre element ends as a negative subnormal flushed to -0.0.
+            if (kind == DATA_NEGATIVE_ZERO) begin
+                for (int n = 0; n < pixels; n++) begin
+                    act[n]  = 16'h3F80;
+                    grad[n] = {OUTPUTS{16'h8000}};
+                end
+                for (int y = 0; y < height; y++) begin
+                    for (int x = 0; x + 4 < width; x++) begin
+                        position = y * width + x;
+                        if (x % 8 < 4) begin
+                            for (int o = 0; o < OUTPUTS; o++) begin
+                                value              = 16'($urandom_range(127, 1));
+                                word[16 * o +: 16] = {1'b1, 8'd1, value[6:0]};
+                                value              = 16'($urandom_range(int'(value) - 1, 0));
+                                pair[16 * o +: 16] = {1'b0, 8'd1, value[6:0]};
                             end
                             grad[position]     = word;
                             grad[position + 4] = pair;
@@ -449,11 +506,17 @@ module wge_top_tb;
     assign grad_tdata  = stream_beat[GRAD].data;
     assign grad_tlast  = stream_beat[GRAD].last;
 
+    function automatic string stream_name(input int s);
+        if (s == ACT)
+            return "activation";
+        return "gradient";
+    endfunction
+
     function automatic void check_command_order(input PassRecord pass);
         for (int s = 0; s < 2; s++) begin
             if (pass.command_time >= 0.0 && pass.first_time[s] >= 0.0 && pass.first_time[s] <= pass.command_time)
                 report($sformatf("pass %0d: %s stream took its first beat at %0t, before the ring sampled its command at %0t",
-                                 pass.id, s == ACT ? "activation" : "gradient", pass.first_time[s], pass.command_time));
+                                 pass.id, stream_name(s), pass.first_time[s], pass.command_time));
         end
     endfunction
 
@@ -482,13 +545,15 @@ module wge_top_tb;
             if (s == GRAD) begin
                 last_final_grad_cycle = cycle;
                 closed_pass           = pass.id;
-                if (pass.readouts_before > 0) begin
-                    ReadoutRecord earlier;
-                    earlier = readouts[pass.readouts_before - 1];
-                    if (earlier.done_cycle < 0 || earlier.done_cycle >= cycle)
-                        report($sformatf("pass %0d took its last position while readout %0d was still waiting or running",
-                                         pass.id, earlier.id));
-                end
+            end
+
+            // Both streams stop one beat short while an earlier readout is waiting or running.
+            if (pass.readouts_before > 0) begin
+                ReadoutRecord earlier;
+                earlier = readouts[pass.readouts_before - 1];
+                if (earlier.done_cycle < 0 || earlier.done_cycle >= cycle)
+                    report($sformatf("pass %0d took its last %s beat while readout %0d was still waiting or running",
+                                     pass.id, stream_name(s), earlier.id));
             end
         end
     endfunction
@@ -530,7 +595,7 @@ module wge_top_tb;
             if (stream_probing[s]) begin
                 if (core_started)
                     report($sformatf("%s stream took a beat with no pass command for it",
-                                     s == ACT ? "activation" : "gradient"));
+                                     stream_name(s)));
                 stream_probing[s] = 1'b0;
             end else begin
                 void'(stream_queue[s].pop_front());
@@ -1011,6 +1076,29 @@ module wge_top_tb;
             run_readout(record);
         endtask
 
+        // One result of a kernel row, by kernel column and output channel
+        function logic [31:0] row_result(input logic [63:0] words [STORE_WORDS], input int kx, input int output_channel);
+            int index;
+
+            index = 9 * (output_channel / 3) + 3 * kx + output_channel % 3;
+            return words[index / 2][32 * (index % 2) +: 32];
+        endfunction
+
+        // A pass behind a held readout must come to its last activation beat
+        // while the readout still holds it. A pass one pixel wide must come to
+        // its last gradient beat as well, because that stream is only two
+        // beats behind.
+        task run_held_pass(input ReadoutRecord record, input PassRecord pass);
+            int grad_left;
+
+            grad_left = pass.width == 1 ? 1 : pass.width * pass.height;
+            run_pass(pass);
+            wait ((stream_queue[ACT].size() <= 1 && stream_queue[GRAD].size() <= grad_left) || record.done_cycle >= 0);
+            if (record.done_cycle >= 0)
+                report($sformatf("readout %0d ended before pass %0d behind it reached its last beats, so the held case was not reached",
+                                 record.id, pass.id));
+        endtask
+
         // Drop a readout that never ran
         function void drop_readout(input ReadoutRecord record);
             while (readout_queue.size() > 0 && int'(readout_queue[$].readout) == record.id)
@@ -1184,21 +1272,24 @@ module wge_top_tb;
             run_readout(record);
             wait_idle(20.0);
 
-            // low before the first word, then toggling
+            // low before the first word, then toggling, with a pass behind it
             record             = new(9, 10);
             record.mode_before = READY_ALWAYS;
             record.hold_at     = 0;
             record.hold_cycles = 300;
             record.mode_after  = READY_TOGGLE;
             run_readout(record);
+            run_held_pass(record, make_pass(1'b0, 9, 5, 5, DATA_NORMAL));
 
-            // one word, then a long stall in the middle of the last channel
+            // long stall in the middle of the last channel, with a narrow pass behind it
             record             = new(10, 10);
             record.mode_before = READY_RANDOM;
             record.hold_at     = 20;
             record.hold_cycles = 1000;
             record.mode_after  = READY_ALWAYS;
             run_readout(record);
+            run_held_pass(record, make_pass(1'b1, 11, 1, 65, DATA_NORMAL));
+            readout(9, 11);
             wait_idle(20.0);
         endtask
 
@@ -1608,6 +1699,9 @@ module wge_top_tb;
         // --------------------------------------------------------------------
 
         task test_special();
+            PassRecord   negative;
+            PassRecord   zeros;
+            PassRecord   carry;
             logic [31:0] entry;
             int          nan_count  = 0;
             int          inf_count  = 0;
@@ -1647,6 +1741,44 @@ module wge_top_tb;
                 end
             end
             $display("special results: %0d NaN, %0d infinite, %0d zero of %0d", nan_count, inf_count, zero_count, 6 * 3 * OUTPUTS * 3);
+
+            // directed planes, overwritten
+            negative = make_pass(1'b1, 6, 8, 2, DATA_NEGATIVE_ZERO);
+            zeros    = make_pass(1'b1, 7, 6, 5, DATA_ZERO_PIXELS);
+            carry    = make_pass(1'b1, 8, 4, 4, DATA_CARRY);
+            run_pass(negative);
+            run_pass(zeros);
+            run_pass(carry);
+            run_pass(make_pass(1'b1, 9, 8, 3, DATA_CARRY));
+            readout(6, 9);
+
+            // The planes must give the results that they were built for, or the
+            // readouts above test nothing in particular.
+            for (int o = 0; o < OUTPUTS; o++) begin
+                entry = row_result(negative.result[1], 1, o);
+                if (entry !== 32'h8000_0000)
+                    report($sformatf("negative zero plane gives %h for output channel %0d", entry, o));
+                entry = row_result(carry.result[1], 1, o);
+                if (entry[30:0] !== 31'h4100_0000)
+                    report($sformatf("rounding carry plane gives %h for output channel %0d, magnitude not 8.0", entry, o));
+            end
+            for (int ky = 0; ky < 3; ky++)
+                for (int w = 0; w < STORE_WORDS; w++)
+                    if (zeros.result[ky][w] !== 64'd0)
+                        report($sformatf("zero pixel plane gives %h in row %0d word %0d", zeros.result[ky][w], ky, w));
+
+            // directed planes, accumulated
+            run_pass(make_pass(1'b0, 6, 8, 2, DATA_NEGATIVE_ZERO));
+            run_pass(make_pass(1'b0, 8, 6, 5, DATA_ZERO_PIXELS));
+            run_pass(make_pass(1'b0, 7, 8, 4, DATA_CARRY));
+            run_pass(make_pass(1'b0, 9, 4, 6, DATA_CARRY));
+            readout(6, 9);
+            for (int o = 0; o < OUTPUTS; o++) begin
+                entry = row_result(expected.word[6][1], 1, o);
+                if (entry !== 32'h8000_0000)
+                    report($sformatf("-0.0 plus -0.0 stored as %h for output channel %0d", entry, o));
+            end
+            wait_idle(20.0);
         endtask
 
     endclass

@@ -1,0 +1,182 @@
+.. ===========================================================================
+.. verification.rst  Testbench runs and surviving mutants of Tuna-WGE
+.. ===========================================================================
+
+==========================
+Tuna-WGE verification
+==========================
+
+1 Testbench
+===========
+
+The top level is verified by one self-checking testbench (``tb/wge_top_tb.sv``,
+top ``wge_top_tb``) written from the interface specification. It drives the
+activation, gradient and readout streams and the register ring at their ports,
+and it compares every readout word with the bit-exact reference model
+(``model/wge_model.sv``). Store words that no overwrite pass has written are
+skipped. The bench does not look inside the design.
+
+The following rules of the interface specification are checked in every run:
+
+* every readout word and its ``rd_tlast`` against the model,
+* a readout word held unchanged while ``rd_tready`` is low, and no word
+  without an outstanding readout,
+* no stream beat taken before the ring sampled its pass command, or without a
+  pass command for it (section 4.1),
+* the first gradient beat of a pass at least 16 cycles after the previous pass
+  took its last position (section 5),
+* the last beat of each stream of a pass held back until every earlier readout
+  has transferred its last word (section 5),
+* ring responses, forwarding and the behaviour in ring reset (section 7.1),
+* ``STATUS`` counts and flags, and ready and valid low in core reset
+  (sections 7.2 and 8).
+
+A run is selected with ``+test=NAME`` and passes when its last line is
+``BENCH PASS``. A watchdog ends a run that hangs with ``BENCH FAIL``. The
+eleven runs take about 7 s of simulation together.
+
+2 Runs
+======
+
+The runs are listed in the following table together with the findings of the
+design review record that each covers.
+
+================  =======================================================  ==========
+Run               Contents                                                 Findings
+================  =======================================================  ==========
+``workload``      four 56 by 56 passes back to back on two channels, a     R1
+                  readout queued behind them, pass time
+``stalls``        random stalls on both streams, sizes from 3 by 3 to      R1
+                  24 by 6
+``modes``         overwrite and accumulate on one channel, back-to-back    R2, R4
+                  passes that change channel and mode
+``backpressure``  ``rd_tready`` toggling, random and held low for 300 and  R3, R8
+                  1,000 cycles, a 5 by 5 and a 1 by 65 pass behind held
+                  readouts
+``small``         1 by 1 to 7 by 7 passes, a readout held for 1,000        R3, R5, R7
+                  cycles with passes behind it, 7 by 7 and 1 by 1 back
+                  to back
+``wide``          widths 1, 7, 33, 511 and 512                             R7
+``core_reset``    ``rst_n`` alone in mid-pass, in mid-handshake and just   R6, S2
+                  after a command, first command after the reset
+``ring_reset``    ``ring_rst_n`` alone in mid-pass, with a waiting         R6, S3, S4
+                  command and near the end of a fold, first packet on
+                  the fourth edge
+``commands``      unused addresses, ``STATUS`` write, refused commands     S2
+                  and ignored fields, a write while a command waits, a
+                  readout behind a running readout, a burst of ring
+                  traffic
+``malformed``     ``tlast`` missing or early on either stream, error
+                  flags
+``special``       zeros, subnormals, range limits, NaN and infinity,
+                  exact cancellation, and the directed planes of
+                  section 3
+================  =======================================================  ==========
+
+3 Directed planes
+=================
+
+Random planes rarely reach some corners of the arithmetic, so the ``special``
+run adds three kinds of plane, each in overwrite and in accumulate mode. The
+run also checks that the model gives each plane the results that it was built
+for, as listed in the following table.
+
+==============  ============================================  ===================================
+Plane           Data                                          Result
+==============  ============================================  ===================================
+negative zero   pixels of 1.0, gradients of -(1 + f) and      -0.0 (0x80000000) from every centre
+                +(1 + g) times 2^-126 (g < f) four positions  element, kept by an accumulate of
+                apart                                         another such plane
+zero pixels     zero and subnormal pixels, gradients of 2.0   +0.0 from every element
+                or more
+rounding carry  pixels of 1.0, groups of four gradients of    partial sums of 1.0 and 2.0 that
+                +-1.0 alternating with opposite ones below    round up with a carry, magnitude
+                2^-26                                         8.0 from every centre element
+==============  ============================================  ===================================
+
+4 Surviving mutants
+===================
+
+The mutant check of the sign-off draw left six survivors. The outcome for each
+is listed in the following table. A survivor is answered by a test of the
+specified behaviour at the ports, and neither the RTL nor the draw is changed.
+
+======  ==================================================  ===========================================
+Mutant  Change                                              Outcome
+======  ==================================================  ===========================================
+7       ``a_zero`` stuck at 0 in the zero test of the       caught by ``special`` (zero pixels)
+        multiplier of tile row 1, column 2, kx 1, lane 0
+10      bit 6 of ``last_row`` inverted in the second        caught by ``backpressure`` (1 by 65 pass
+        before-last term of the gradient input              behind a held readout)
+12      ``out_read`` of the first line buffer stuck at 1    equivalent at the ports, section 4.1
+30      ``flush_carry`` stuck at 1 in the rounding select   caught by ``special`` (rounding carry)
+        of the adder of tile row 2, column 3, kx 1, lane 1
+94      first before-last term of the activation input      caught by ``stalls``, ``modes``,
+        stuck at 0                                          ``backpressure``, ``small``, ``commands``
+                                                            and ``special``
+105     ``postponed`` of fold lane 0 stuck at 0             unreachable in functional mode, section 4.2
+======  ==================================================  ===========================================
+
+With these tests the draw catches 29 of 30 mutants over all modules, with one
+more proved equivalent, and 19 of 20 in control logic.
+
+Mutants 10 and 94 let a stream take its last beat while an earlier readout
+still runs. They are caught by the check of the last beat in section 1, which
+covers both streams. Mutant 10 matters only for a pass one pixel wide,
+because only then is the beat before the last one in the row above it.
+
+Mutant 30 is not limited to results below 2^-126. A rounding carry occurs
+whenever the 24-bit significand before rounding is all ones and rounds up
+(1.0 - 2^-26 rounds to 1.0, for example), and the mutant flushes every such
+result to zero. A carry can never occur in the flush case itself, because the
+operands are normal and so multiples of 2^-149, and a sum below 2^-126 is then
+exact.
+
+4.1 Line buffer read flag
+-------------------------
+
+``out_read`` of the first line buffer drives only the second buffer. There it
+enables the load of the low pixel, which forms the write data, and the load of
+the macro read data into the pair register. Stuck at 1, both registers are
+also loaded on the odd column of each pair and on the odd last pixel of a row.
+
+* The low pixel is written on odd column ``c + 1``. The slot before it is
+  always column ``c`` of the same row, which loads the low pixel in either
+  case, so the write data does not change.
+* The pixel of a slot is formed from the pair register as loaded in the cycle
+  after that slot's own access, and with the mutant the last load before it is
+  always that one. On odd column ``c + 1`` the access is the write to the
+  address that column ``c`` read. The macro returns the old word on a write,
+  so the register receives the same pair.
+* After an odd last pixel the register holds undefined data from a cycle
+  without an access. That slot takes its pixel from the odd pixel register,
+  and the next slot reloads the pair before its own pixel is formed.
+
+No pixel of the second buffer changes, so no port changes. The argument holds
+for a macro that returns the old word on a write, as the project's model does.
+
+4.2 Postponed fold write
+------------------------
+
+A fold write is postponed only when it meets the read of an even word in the
+same cycle. In one fold lane the reads come in the cycles of the even drain
+words and the writes six cycles after the odd words, so a write can meet a
+read only if the drain of a tile row has a gap. No port stimulus makes one.
+
+* Every tile of a row sees the same slots as tile column 0, later by a fixed
+  number of cycles, so stalls in the streams delay every tile alike. Each
+  tile's results are loaded a fixed time after its last slot.
+* Column 0 sends its nine words in consecutive cycles. Each later tile
+  forwards its west stream, and sends its own nine words from the cycle after
+  the last forwarded one. Its results were loaded one cycle after those of its
+  west neighbour, long before. Each row drain is therefore 36 consecutive
+  words.
+* The drains of two passes never overlap. The next pass issues its last
+  position, and so starts its drain and loads the fold command, only after
+  the previous pass has folded (section 5 of the interface specification).
+* A readout never runs during a fold, by the same rule.
+* A core reset clears the drain, the fold and the tiles together, and a
+  reset lasts at least 27 ``clk`` cycles, so no drain resumes after it.
+
+The remaining stimulus, ``scan_en`` high, only opens clock gates of data
+registers and is outside functional mode.
