@@ -77,9 +77,9 @@ Run               Contents                                                 Findi
 =================
 
 Random planes rarely reach some corners of the arithmetic, so the ``special``
-run adds three kinds of plane, each in overwrite and in accumulate mode. The
-run also checks that the model gives each plane the results that it was built
-for, as listed in the following table.
+run adds directed planes. The run also checks that the model gives each plane
+the results that it was built for. The first three kinds of plane run in
+overwrite and in accumulate mode, and they are listed in the following table.
 
 ==============  ============================================  ===================================
 Plane           Data                                          Result
@@ -94,10 +94,43 @@ rounding carry  pixels of 1.0, groups of four gradients of    partial sums of 1.
                 2^-26                                         8.0 from every centre element
 ==============  ============================================  ===================================
 
-4 Surviving mutants
-===================
+The remaining planes aim at single adds and products inside the element, and
+they run in overwrite mode only. Except in the NaN pixel plane, all pixels have
+one value (1.0 unless stated) and the gradients are zero except inside the
+plane, one pixel in from every edge. Every element of every tile therefore
+forms the same partial sums, and the interior positions of each partial sum
+hold its steps in raster order. A sign, ``j`` (0 to 63) and ``m`` (-67 to 53)
+are drawn for each output channel, and ``f`` is a random fraction of seven
+bits. The planes are listed in the following table.
 
-The mutant check of the sign-off draw left six survivors. The outcome for each
+===============  ===========================================  ====================================
+Plane            Steps of each partial sum                    Result
+===============  ===========================================  ====================================
+exponent four    (1.5 + j/128) 2^-122, then -2^-122           partial sums of (1 + j/64) 2^-123
+                                                              (exponent field 4), (1 + j/64)
+                                                              2^-121 from every element
+sticky           2^m, 2^(m-18), 2^(m-23), 2^(m+6)             partial sums of (65 + 2^-17) 2^m,
+                                                              four times that from every element
+round carry E    sums 0 and 1: 2^(E-126), -2^(E-150),         partial sums of 2^(E-126) after
+                 (1 + f) 2^(E-151)                            rounding carries, 2^(E-124) from
+                 sums 2 and 3: 2^(E-126), then twice          every element
+                 -(1 + f) 2^(E-152)
+low carry        pixels of 173 * 2^-133, steps of             partial sums of 2^-114 - 3 * 2^-141
+                 186 * 2^4, 215 * 2^-2 and 209 * 2^-8         before rounding, 2^-114 after a
+                                                              carry from exponent field 12,
+                                                              2^-112 from every element
+NaN pixel        random finite pixels and gradients, one      0x7FC00000 from every element
+                 NaN pixel inside the plane
+===============  ===========================================  ====================================
+
+The round carry plane runs for E of 25, 31, 38, 66 and 128. Below 26 all four
+partial sums take the steps of sums 0 and 1, because -(1 + f) 2^(E-152) would
+be subnormal.
+
+4 Surviving mutants of the top
+==============================
+
+The mutant check of the top's draw left six survivors. The outcome for each
 is listed in the following table. A survivor is answered by a test of the
 specified behaviour at the ports, and neither the RTL nor the draw is changed.
 
@@ -180,3 +213,86 @@ read only if the drain of a tile row has a gap. No port stimulus makes one.
 
 The remaining stimulus, ``scan_en`` high, only opens clock gates of data
 registers and is outside functional mode.
+
+5 Surviving mutants of the tile
+===============================
+
+The tile's own mutant check runs the same bench, with the tile tested in its
+twelve places in the top. Its draw left five survivors. A mutant of an element
+sits in every tile, and the directed planes of section 3 give every element the
+same sums, so one plane covers all of its copies. The outcome for each survivor,
+numbered as in that draw, is listed in the following table.
+
+======  ==================================================  ===========================================
+Mutant  Change                                              Outcome
+======  ==================================================  ===========================================
+1       bit 2 of ``exponent_even`` lost from the flush      caught by ``special`` (exponent four)
+        test of the adder of kx 0, lane 0
+9       a carry term stuck at 0 in ``carry_minus_leading``  caught by ``special`` (round carry 31)
+        of the adder of kx 1, lane 2
+10      bit 25 of ``b_shifted`` lost from the sticky bit    caught by ``special`` (sticky)
+        of the aligned operand, adder of kx 2, lane 1
+18      NaN test of the activation stuck at 0 in the        caught by ``special`` (NaN pixel)
+        multiplier of kx 0, lane 0
+94      ``~combining`` stuck at 1 in ``accept`` of kx 1,    unreachable from the ports, section 5.1
+        lane 1
+======  ==================================================  ===========================================
+
+With these tests the draw catches all 30 mutants over all modules, with three
+more proved equivalent, and 19 of 20 in control logic.
+
+Mutant 1 flushes every sum whose exponent field is 4 and that has no rounding
+carry. In the exponent four plane each partial sum reaches that field by
+cancellation, and with the mutant the element returns zero instead of
+(1 + j/64) 2^-121.
+
+Mutant 9 sits in the adder that forms the exponent of a sum whose rounding
+carries out of the significand (the larger exponent field plus 2, less the
+leading-zero count). It changes only such sums. A rounding carry follows an
+addition, with a count of 1, or the loss of one bit in a subtraction, with a
+count of 2. The draw names the term but not its bit, so the round carry and
+low carry planes were chosen to expose every term that can change a result:
+exponent fields 12, 25, 31, 38, 66 and 128 with a count of 1, and 32, 39, 67
+and 129 with a count of 2. The terms of bit 9 feed only the unused carry out,
+and the level 3 term of bit 8 matters only for exponent field 1, where no
+rounding carry can occur.
+
+Mutant 10 loses the sticky bit when bit 25 of the shifted operand is its only
+source, and the sticky bit decides the rounding only at a tie. In the sticky
+plane the last add aligns a partial sum of (1 + 2^-18 + 2^-23) 2^m six
+binades below the product 2^(m+6). Its bit of 2^-23 lands on bit 25 alone, so
+the sum rounds up to (65 + 2^-17) 2^m. With the mutant it ties and rounds to
+the even 65 * 2^m.
+
+Mutant 18 reads a NaN activation as a finite operand with the top exponent.
+Against a finite gradient its product becomes an infinity or a large finite
+value instead of NaN. The NaN pixel plane places one NaN pixel inside the
+plane among finite nonzero data, so every element takes exactly one NaN
+product and no other NaN or infinity can hide the change. The random
+non-finite planes rarely expose the mutant, because their one non-finite pixel
+sits in a corner that element kx 0 often does not read, and their non-finite
+gradients can make the same sums NaN.
+
+5.1 Accept during the combine
+-----------------------------
+
+The element takes a product when ``valid_2`` is high and it is not combining.
+Mutant 94 also lets a product in while it combines. No port stimulus brings a
+product to the element at that time.
+
+* Products reach the element a fixed number of cycles after the sequencer
+  launches their slot. The path through the gradient entry, its column skew
+  and the tile rows has no stall, so the spacing of launches is kept.
+* The end flag travels with the last slot of a pass. It is set from the size
+  in the command and not from ``tlast``, and no slot of the pass follows it.
+* The element combines for 11 cycles after it takes the product with the end
+  flag, so it can take products again 12 cycles after that product.
+* The sequencer launches the first gradient slot of a pass no earlier than 16
+  cycles after the last slot of the previous pass (``since_end``), whatever
+  the streams do. Each element therefore has 4 cycles of margin.
+* A core reset clears the sequencer, the gradient entry and the elements
+  together, because all their resets come from one synchronizer and a reset
+  lasts at least 27 ``clk`` cycles. An element does not combine again until it
+  takes a new end flag.
+
+The remaining stimulus, ``scan_en`` high, is outside functional mode.

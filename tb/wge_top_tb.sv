@@ -133,6 +133,11 @@ module wge_top_tb;
     localparam int DATA_ZERO_PIXELS   = 5;
     localparam int DATA_CARRY         = 6;
     localparam int DATA_NEGATIVE_ZERO = 7;
+    localparam int DATA_EXPONENT_FOUR = 8;
+    localparam int DATA_STICKY        = 9;
+    localparam int DATA_ROUND_CARRY   = 10;
+    localparam int DATA_NAN_PIXEL     = 11;
+    localparam int DATA_LOW_CARRY     = 12;
 
     localparam int READY_ALWAYS = 0;
     localparam int READY_TOGGLE = 1;
@@ -165,6 +170,7 @@ module wge_top_tb;
         logic [15:0]  act [];
         logic [191:0] grad [];
         logic [63:0]  result [3][STORE_WORDS];
+        logic [31:0]  target [OUTPUTS];
         int           readouts_before;
         realtime      command_time;
         realtime      first_time [2];
@@ -227,16 +233,65 @@ module wge_top_tb;
             endcase
         endfunction
 
+        // Steps of one partial sum in a directed plane. In a round carry plane
+        // every partial sum reaches 2^(exponent - 126) through rounding carries.
+        function logic [15:0] step_value(input int kind, input int partial, input int step, input logic sign,
+                                         input logic [7:0] scale, input logic [6:0] fraction, input int exponent);
+            case (kind)
+                DATA_EXPONENT_FOUR:
+                    case (step)
+                        0:       return {sign, 8'd5, 1'b1, fraction[5:0]};
+                        1:       return {~sign, 8'd5, 7'd0};
+                        default: ;
+                    endcase
+                DATA_STICKY:
+                    case (step)
+                        0:       return {sign, scale, 7'd0};
+                        1:       return {sign, scale - 8'd18, 7'd0};
+                        2:       return {sign, scale - 8'd23, 7'd0};
+                        3:       return {sign, scale + 8'd6, 7'd0};
+                        default: ;
+                    endcase
+                DATA_ROUND_CARRY:
+                    if (partial < 2 || exponent < 26) begin
+                        case (step)
+                            0:       return {sign, 8'(exponent + 1), 7'd0};
+                            1:       return {~sign, 8'(exponent - 23), 7'd0};
+                            2:       return {sign, 8'(exponent - 24), fraction};
+                            default: ;
+                        endcase
+                    end else begin
+                        case (step)
+                            0:       return {sign, 8'(exponent + 1), 7'd0};
+                            1, 2:    return {~sign, 8'(exponent - 25), fraction};
+                            default: ;
+                        endcase
+                    end
+                DATA_LOW_CARRY:
+                    case (step)
+                        0:       return {sign, 8'd138, 7'd58};
+                        1:       return {sign, 8'd132, 7'd87};
+                        2:       return {sign, 8'd126, 7'd81};
+                        default: ;
+                    endcase
+                default: ;
+            endcase
+            return 16'h0000;
+        endfunction
+
         // Gradient words are built in locals because Verilator mishandles a
         // variable part-select written straight into a dynamic array of wide words.
-        function void fill(input int kind);
+        function void fill(input int kind, input int exponent = 0);
             int           pixels;
             int           position;
             int           channel;
+            int           steps [4];
             logic [15:0]  value;
             logic [191:0] word;
             logic [191:0] pair;
             logic [11:0]  signs;
+            logic [7:0]   scale [OUTPUTS];
+            logic [6:0]   fraction [OUTPUTS];
 
             pixels = width * height;
             act    = new[pixels];
@@ -339,6 +394,55 @@ module wge_top_tb;
                         end
                     end
                 end
+            end
+
+            // One pixel value, and gradients of zero except inside the plane, so
+            // every element of every tile forms the same sums. The interior
+            // positions of each partial sum carry its steps in raster order.
+            if (kind == DATA_EXPONENT_FOUR || kind == DATA_STICKY || kind == DATA_ROUND_CARRY || kind == DATA_LOW_CARRY) begin
+                signs = 12'($urandom);
+                steps = '{0, 0, 0, 0};
+                for (int o = 0; o < OUTPUTS; o++) begin
+                    scale[o]    = 8'($urandom_range(180, 60));
+                    fraction[o] = 7'($urandom);
+                end
+                // The low carry plane uses pixels of 173 * 2^-133 against gradients
+                // of 186 * 2^4, 215 * 2^-2 and 209 * 2^-8, whose products sum to
+                // 2^-114 - 3 * 2^-141, so the rounding carry starts from exponent field 12.
+                for (int n = 0; n < pixels; n++) begin
+                    act[n]  = kind == DATA_LOW_CARRY ? 16'h00AD : 16'h3F80;
+                    grad[n] = '0;
+                end
+                for (int y = 1; y + 1 < height; y++) begin
+                    for (int x = 1; x + 1 < width; x++) begin
+                        position = y * width + x;
+                        for (int o = 0; o < OUTPUTS; o++) begin
+                            if (kind == DATA_ROUND_CARRY)
+                                fraction[o] = 7'($urandom);
+                            word[16 * o +: 16] = step_value(kind, position % 4, steps[position % 4], signs[o],
+                                                            scale[o], fraction[o], exponent);
+                        end
+                        grad[position] = word;
+                        steps[position % 4]++;
+                    end
+                end
+                for (int o = 0; o < OUTPUTS; o++) begin
+                    case (kind)
+                        DATA_EXPONENT_FOUR: target[o] = {signs[o], 8'd6, fraction[o][5:0], 17'd0};
+                        DATA_STICKY:        target[o] = {signs[o], scale[o] + 8'd8, 23'h02_0001};
+                        DATA_LOW_CARRY:     target[o] = {signs[o], 8'd15, 23'd0};
+                        default:            target[o] = {signs[o], 8'(exponent + 3), 23'd0};
+                    endcase
+                end
+            end
+
+            // One NaN pixel inside the plane, so every element takes exactly one
+            // NaN product, and that against a finite nonzero gradient.
+            if (kind == DATA_NAN_PIXEL) begin
+                position      = $urandom_range(height - 2, 1) * width + $urandom_range(width - 2, 1);
+                act[position] = {1'($urandom), 8'hFF, 7'($urandom_range(127, 1))};
+                for (int o = 0; o < OUTPUTS; o++)
+                    target[o] = CANONICAL_NAN;
             end
         endfunction
 
@@ -1012,11 +1116,11 @@ module wge_top_tb;
         endfunction
 
         function PassRecord make_pass(input bit overwrite, input int channel, input int width,
-                                      input int height, input int kind);
+                                      input int height, input int kind, input int exponent = 0);
             PassRecord pass;
 
             pass = new(overwrite, channel, width, height);
-            pass.fill(kind);
+            pass.fill(kind, exponent);
             return pass;
         endfunction
 
@@ -1082,6 +1186,22 @@ module wge_top_tb;
 
             index = 9 * (output_channel / 3) + 3 * kx + output_channel % 3;
             return words[index / 2][32 * (index % 2) +: 32];
+        endfunction
+
+        // Every result of a directed plane must be the one that it was built for.
+        function void check_target(input PassRecord pass, input string name);
+            logic [31:0] entry;
+
+            for (int ky = 0; ky < 3; ky++) begin
+                for (int kx = 0; kx < 3; kx++) begin
+                    for (int o = 0; o < OUTPUTS; o++) begin
+                        entry = row_result(pass.result[ky], kx, o);
+                        if (entry !== pass.target[o])
+                            report($sformatf("%s plane gives %h for kernel row %0d, column %0d, output channel %0d, built for %h",
+                                             name, entry, ky, kx, o, pass.target[o]));
+                    end
+                end
+            end
         endfunction
 
         // A pass behind a held readout must come to its last activation beat
@@ -1702,6 +1822,8 @@ module wge_top_tb;
             PassRecord   negative;
             PassRecord   zeros;
             PassRecord   carry;
+            PassRecord   directed [9];
+            int          exponents [5] = '{25, 31, 38, 66, 128};
             logic [31:0] entry;
             int          nan_count  = 0;
             int          inf_count  = 0;
@@ -1778,6 +1900,29 @@ module wge_top_tb;
                 if (entry !== 32'h8000_0000)
                     report($sformatf("-0.0 plus -0.0 stored as %h for output channel %0d", entry, o));
             end
+            wait_idle(20.0);
+
+            // directed planes of the tile arithmetic
+            directed[0] = make_pass(1'b1, 10, 6, 4, DATA_EXPONENT_FOUR);
+            directed[1] = make_pass(1'b1, 11, 6, 6, DATA_STICKY);
+            directed[2] = make_pass(1'b1, 12, 5, 4, DATA_NAN_PIXEL);
+            directed[3] = make_pass(1'b1, 13, 6, 5, DATA_ROUND_CARRY, exponents[0]);
+            for (int i = 1; i < 5; i++)
+                directed[3 + i] = make_pass(1'b1, 9 + i, 6, 5, DATA_ROUND_CARRY, exponents[i]);
+            directed[8] = make_pass(1'b1, 9, 6, 5, DATA_LOW_CARRY);
+            for (int i = 0; i < 4; i++)
+                run_pass(directed[i]);
+            run_pass(directed[8]);
+            readout(9, 13);
+            for (int i = 4; i < 8; i++)
+                run_pass(directed[i]);
+            readout(10, 13);
+            check_target(directed[0], "exponent four");
+            check_target(directed[1], "sticky");
+            check_target(directed[2], "NaN pixel");
+            for (int i = 3; i < 8; i++)
+                check_target(directed[i], $sformatf("round carry %0d", exponents[i - 3]));
+            check_target(directed[8], "low carry");
             wait_idle(20.0);
         endtask
 

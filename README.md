@@ -10,9 +10,11 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ![Placed top level](runs/wge_top_place.png)
 
-The design is **not signed off**. The tile has passed the sign-off command's
-timing, layout and deck checks on its routed database; the top is placed but
-not yet routed. What is open stands in `signoff/pending` and below.
+The design is **not signed off**. The tile is: a whole run of
+`signoff run signoff/wge_tile.toml` gives `SIGNOFF PASS` (`runs/wge_tile_signoff.txt`,
+figures in `runs/signoff.csv`). The top is placed and its routing is the open
+work, so its own sign-off and flat timing across the hierarchy have not run.
+What is open stands in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -21,7 +23,8 @@ produced it (records in `runs/`, sign-off reports under `build/signoff/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, tile | slack >= 0 at 1111 ps | +31.5 ps | tile sign-off, timing group (`runs/wge_tile_route.rst`) |
+| Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | `signoff run signoff/wge_tile.toml --record` |
+| Core clock, setup at SS with OCV, tile | slack >= 0 at 1111 ps | +31.5 ps | same, check slack (`runs/wge_tile_route.rst`) |
 | Hold at SS and FF, tile | slack >= 0 | +7.9 ps (FF) | same |
 | Tile clock skew | 100 ps | 58.8 ps | same |
 | Tile static IR drop (share of 3%) | 1% | 0.28% VDD, 0.26% VSS | same (12.41 mW at TT) |
@@ -33,7 +36,7 @@ produced it (records in `runs/`, sign-off reports under `build/signoff/`).
 | Top placed setup WNS at SS | -55 ps (trial goal) | -42.0 ps | `runs/wge_top_place.rst` |
 | Top size (own cells) | 30,000 | 18,785 at synthesis | top synthesis |
 | Pass time, 56 x 56 | 3,291 cycles | 3,281 cycles | bench `+test=workload` |
-| Bench, coverage, mutants | all pass | pass, 90% bar met, 6 survivors | `signoff --only bench,coverage,mutants` |
+| Bench, coverage, mutants | all pass | pass at both levels; top draw 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants` (`doc/verification.rst`) |
 | Channels between tiles | 10 um | 5.184 (columns), 4.32 (rows) | top floorplan check |
 | Top setup/hold, IR drop, DRC, LVS | sign-off | not run (top not routed) | |
 | Flat timing across the hierarchy | SS and FF | not run | |
