@@ -215,3 +215,20 @@ ci-early: ci-tile top-synth
 ci: model-test ci-function ci-tile ci-early
 
 .PHONY: model-test check-placed-tile ci-function ci-tile ci-early ci
+
+# ----------------------------------------------------------------------------
+# Project checks and full sign-off
+# ----------------------------------------------------------------------------
+
+include scripts/checks.mk
+
+PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat
+
+# Every level from the committed files to GDS, the command's whole runs, then
+# the project's own checks; a miss stops the target after the runs
+signoff: tile top-final
+	$(SIGNOFF) run signoff/wge_tile.toml -j 8 --out build/signoff/wge_tile
+	$(SIGNOFF) run signoff/wge_top.toml -j 8 --out build/signoff/wge_top
+	$(MAKE) -k $(PROJECT_CHECKS)
+
+.PHONY: signoff

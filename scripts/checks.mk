@@ -1,0 +1,61 @@
+# ============================================================================
+# checks.mk  Scan, four-state, SLVT, skew and flat timing checks
+# ============================================================================
+
+# The checks read the builds as they stand and never start a flow stage, so
+# no design file is a prerequisite. Each script fails on a missing input.
+CHECKS := build/checks
+STA    ?= sta -no_init -exit -threads 4
+
+# A dry run of flat timing can name another top netlist and FLAT_TOP_SPEF=none
+FLAT_TOP_NETLIST ?= build/wge_top/6_final.v
+FLAT_TOP_SPEF    ?= build/wge_top/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+check-scan-tile:
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_shift.py tile 2>&1 | tee $(CHECKS)/scan_tile.log
+
+check-scan-top:
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_shift.py top 2>&1 | tee $(CHECKS)/scan_top.log
+
+check-four-state:
+	@mkdir -p $(CHECKS)
+	bash scripts/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+check-slvt:
+	@mkdir -p $(CHECKS)
+	$(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(CHECKS)/slvt_share.log
+
+# Every level and corner runs, and the target fails after the last if any
+# one failed
+check-skew: $(SS_LIBS) $(FF_LIBS)
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for run in tile:SS tile:FF top:SS top:FF; do \
+	  level=$${run%:*}; corner=$${run#*:}; \
+	  LEVEL=$$level CORNER=$$corner $(OPENROAD) scripts/clock_skew.tcl \
+	    > $(CHECKS)/skew_$${level}_$$corner.log 2>&1 || failed=1; \
+	  grep -v 'STA-1212' $(CHECKS)/skew_$${level}_$$corner.log || true; \
+	done; \
+	exit $$failed
+
+check-flat: $(SS_LIBS) $(FF_LIBS)
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for corner in SS FF; do \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) CORNER=$$corner \
+	    $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_$$corner.log 2>&1 || failed=1; \
+	  grep '^flat_timing\|^Found\|^Error\|VIOLATED' $(CHECKS)/flat_$$corner.log | head -30 || true; \
+	done; \
+	exit $$failed
+
+.PHONY: check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat
