@@ -38,8 +38,12 @@ produced it (records in `runs/`, sign-off reports under `build/signoff/`).
 | Pass time, 56 x 56 | 3,291 cycles | 3,281 cycles | bench `+test=workload` |
 | Bench, coverage, mutants | all pass | pass at both levels; top draw 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants` (`doc/verification.rst`) |
 | Channels between tiles | 10 um | 5.184 (columns), 4.32 (rows) | top floorplan check |
-| Top setup/hold, IR drop, DRC, LVS | sign-off | not run (top not routed) | |
-| Flat timing across the hierarchy | SS and FF | not run | |
+| Scan shift through every chain | shift out after the chain length | pass: 4 tile chains of 871, 16 top chains | `make check-scan-tile check-scan-top` (top on `4_eco`) |
+| No unknown control output after reset | none | none in 981 clk cycles | `make check-four-state` |
+| Skew at the top's edge pairs | 30 ps | 60.8 ps at FF, 35.9 ps at SS (estimate, `4_eco`) | `make check-skew` (missed) |
+| Top clock spread | 100 ps | 61.5 ps at SS (estimate, `4_eco`) | `make check-skew` |
+| Top setup/hold, IR drop, DRC, LVS | sign-off | not run (top routing open) | |
+| Flat timing across the hierarchy | SS and FF | not run on final views; a dry run on `4_eco` without top parasitics read +37.0 ps setup and -59.0 ps hold | `make check-flat` |
 
 ## Use
 
