@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl  wge_top clock trees, balanced to the tiles, and repair
+# clock.tcl  wge_top clock trunk, region trees, balancing and repair
 # ============================================================================
 
 source flow/wge_top/setup.tcl
@@ -8,29 +8,69 @@ open_top_stage 3_place
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-
-# The top's flops lie in a ring around the tile array, so one tree over the
-# die puts its branch points on the tiles and spreads the flops by 300 ps.
-# Each strip gets a root buffer of its own at the centre of its sinks, and
-# the tree builder works on each strip alone. The tiles stay on the root
-# net, which reaches them early, and are delayed to their target below.
-set array_x1 [[$block getDieArea] xMax]
-set array_x2 0
-set array_y2 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "wge_tile"} {
-        set box [$inst getBBox]
-        set array_x1 [expr {min($array_x1, [$box xMin])}]
-        set array_x2 [expr {max($array_x2, [$box xMax])}]
-        set array_y2 [expr {max($array_y2, [$box yMax])}]
-    }
+proc to_um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
 }
 
+proc centre_um {inst} {
+    set box [$inst getBBox]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc iterm_um {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [to_um $x] [to_um $y]]
+}
+
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The buffer that insert_buffer has just put in front of a pin, with its
+# output marked as a clock. The tool numbers the name that it is given.
+proc new_buffer {pin} {
+    set net [sta::sta_to_db_net [$pin net]]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    utl::error FLW 152 "No driver on [$net getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan figures
+# ----------------------------------------------------------------------------
+
+set die_h [to_um [[$block getDieArea] yMax]]
+set array_x1 [to_um [[$block getDieArea] xMax]]
+set array_x2 0.0
+set array_y1 $die_h
+set array_y2 0.0
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wge_tile"} continue
+    lappend tiles $inst
+    set box [$inst getBBox]
+    set array_x1 [expr {min($array_x1, [to_um [$box xMin]])}]
+    set array_x2 [expr {max($array_x2, [to_um [$box xMax]])}]
+    set array_y1 [expr {min($array_y1, [to_um [$box yMin]])}]
+    set array_y2 [expr {max($array_y2, [to_um [$box yMax]])}]
+}
+set array_middle [expr {($array_x1 + $array_x2) / 2}]
+
+# Trunk columns: the feed channel west of the array and the east strip
+set trunk_west [expr {$array_x1 - $feed_channel / 2}]
+set trunk_east [expr {$array_x2 + $channel_x}]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
 # The tree builder puts SRAMs on the macro tree with the tiles. Their clock
-# pins are taken off here and hung on the register tree below.
+# pins are taken off here and hung on the register tree after balancing.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $sram_masters} {
@@ -39,28 +79,135 @@ foreach inst [$block getInsts] {
     }
 }
 
-set region_nets {}
+# ----------------------------------------------------------------------------
+# Wide gated branches
+# ----------------------------------------------------------------------------
+
+# A gate whose registers spread along a strip comes out 250 ps late at its
+# far end. Such a gate is cloned, one copy for each equal band of its spread
+# no longer than gate_span, and each copy drives the registers of its band.
+set split_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+
+    set sinks {}
+    set x_low 1e9
+    set x_high -1e9
+    set y_low 1e9
+    set y_high -1e9
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre_um [$iterm getInst]] x y
+        lappend sinks [list $iterm $x $y]
+        set x_low  [expr {min($x_low, $x)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_low  [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+    }
+    set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 1 : 2}]
+    set low  [expr {$axis == 1 ? $x_low : $y_low}]
+    set span [expr {max($x_high - $x_low, $y_high - $y_low)}]
+    if {$span <= $gate_span} continue
+
+    set bands [expr {int(ceil($span / $gate_span))}]
+    set runs [dict create]
+    foreach sink $sinks {
+        set band [expr {min($bands - 1, int(([lindex $sink $axis] - $low) / $span * $bands))}]
+        dict lappend runs $band $sink
+    }
+    set runs [dict values $runs]
+
+    set part 0
+    foreach run $runs {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $run {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set x [expr {$sum_x / [llength $run]}]
+        set y [expr {$sum_y / [llength $run]}]
+        if {$part == 0} {
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            incr part
+            continue
+        }
+        set clone [odb::dbInst_create $block $master "[$inst getName]_part$part"]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_part$part"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $run {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $clone setPlacementStatus PLACED
+        incr part
+        incr split_count
+    }
+    utl::info FLW 150 "[$inst getName]: [llength $sinks] registers over [format %.0f $span] um in $part parts"
+}
+utl::info FLW 151 "$split_count clock gate copies added"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Registers and gates of each region hang on separate taps, a register root
+# and a gate root, so that the gates can be clocked ahead of the registers
+# by the depth of their gated trees. The west and east strips are cut into
+# bands at the tile rows, and the feed channel is a region of its own, so
+# that no tree spans more than about 100 um. The registers in the south
+# margin under the array, mostly the tile-row chain stages, form two more
+# regions, west and east of the middle. The tiles' clock pins sit in
+# the row channels, where no cell can stand, so each tile has a driver of
+# its own at the end of its channel and takes the channel's wire alone.
+set row_levels {}
+foreach inst $tiles {
+    lappend row_levels [lindex [iterm_um [$inst findITerm clk]] 1]
+}
+set row_levels [lsort -real -unique $row_levels]
+
+proc region_of {x y} {
+    global array_x1 array_x2 array_y2 array_middle feed_channel row_levels
+    set band 0
+    foreach level [lrange $row_levels 1 end] {
+        if {$y >= $level} {
+            incr band
+        }
+    }
+    if {$y > $array_y2} { return north }
+    if {$x < $array_x1 - $feed_channel} { return west$band }
+    if {$x < $array_x1} { return feed }
+    if {$x > $array_x2} { return east$band }
+    return [expr {$x < $array_middle ? "south0" : "south1"}]
+}
+
+set taps [dict create]
+set region_roots {}
+set gate_roots {}
 foreach clock {clk ring_clk} {
     set groups [dict create]
     foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "wge_tile"} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x < $array_x1} {
-            set region west
-        } elseif {$x > $array_x2} {
-            set region east
-        } elseif {$y > $array_y2} {
-            set region north
-        } else {
-            set region south
-        }
-        dict lappend groups $region [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
+        set master [[$inst getMaster] getName]
+        if {$master eq "wge_tile"} continue
+        lassign [centre_um $inst] x y
+        set kind [expr {[string match ICG* $master] ? "gate" : "root"}]
+        dict lappend groups "$kind [region_of $x $y]" [list [pin_of $iterm] $x $y]
     }
 
-    dict for {region sinks} $groups {
+    dict for {group sinks} $groups {
+        lassign $group kind region
         set pins {}
         set sum_x 0.0
         set sum_y 0.0
@@ -71,15 +218,110 @@ foreach clock {clk ring_clk} {
             set sum_y [expr {$sum_y + $y}]
         }
         set count [llength $sinks]
-        set centre [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         insert_buffer -buffer_cell $region_buffer -net [get_nets $clock] -load_pins $pins \
-            -location $centre -buffer_name clkroot_${clock}_$region -net_name ${clock}_$region
-        set net [sta::sta_to_db_net [[lindex $pins 0] net]]
-        $net setSigType CLOCK
-        lappend region_nets [$net getName]
-        utl::info FLW 140 "$clock $region: $count sinks from [$net getName]"
+            -location $centre -buffer_name clk${kind}_${clock}_$region -net_name ${clock}_${kind}_$region
+        set inst [new_buffer [lindex $pins 0]]
+        set name [$inst getName]
+        set net  [[$inst findITerm Y] getNet]
+        dict lappend taps $clock [list [get_pins $name/A] {*}$centre]
+        if {$kind eq "root"} {
+            lappend region_roots [list $name $clock]
+        } else {
+            lappend gate_roots $name
+        }
+        utl::info FLW 140 "$clock $region: $count [expr {$kind eq "gate" ? "gates" : "sinks"}] on [$net getName]"
     }
 }
+
+set tile_drivers {}
+foreach inst $tiles {
+    lassign [iterm_um [$inst findITerm clk]] pin_x pin_y
+    if {$pin_y - $array_y1 < $channel_y} {
+        set location [list $pin_x [expr {$array_y1 / 2}]]
+    } elseif {$pin_x < $array_middle} {
+        set location [list $trunk_west [expr {$pin_y - $channel_y / 2}]]
+    } else {
+        set location [list $trunk_east [expr {$pin_y - $channel_y / 2}]]
+    }
+    set pin [get_pins [$inst getName]/clk]
+    insert_buffer -buffer_cell $region_buffer -net [get_nets clk] -load_pins $pin -location $location \
+        -buffer_name clktile_[regsub {^u_tile_} [$inst getName] {}] -net_name clk_[regsub {^u_} [$inst getName] {}]
+    set name [[new_buffer $pin] getName]
+    dict lappend taps clk [list [get_pins $name/A] {*}$location]
+    lappend tile_drivers [list $inst $name]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The port drives one buffer at the pin. Two spines climb from it, one in
+# the feed channel and one in the east strip, with a stop at the south
+# margin, at each row channel and at the north strip. Every tap hangs on
+# the nearest stop, and each stop drives the next one up.
+set levels [list [expr {$array_y1 / 2}]]
+foreach level [lrange $row_levels 1 end] {
+    lappend levels [expr {$level - $channel_y / 2}]
+}
+lappend levels [expr {$die_h - $north_strip / 2}]
+
+foreach clock {clk ring_clk} {
+    set port [lindex [[$block findBTerm $clock] getBPins] 0]
+    set box  [$port getBBox]
+    set port_stop [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$array_y1 / 2}]]
+
+    set stops [dict create port $port_stop]
+    if {$clock eq "clk"} {
+        foreach side {west east} column [list $trunk_west $trunk_east] {
+            set level 0
+            foreach y $levels {
+                dict set stops ${side}$level [list $column $y]
+                incr level
+            }
+        }
+    }
+
+    set loads [dict create]
+    foreach tap [dict get $taps $clock] {
+        lassign $tap pin x y
+        set nearest ""
+        dict for {stop place} $stops {
+            lassign $place stop_x stop_y
+            set distance [expr {abs($x - $stop_x) + abs($y - $stop_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $stop
+                set nearest_distance $distance
+            }
+        }
+        dict lappend loads $nearest $pin
+    }
+
+    foreach side {west east} {
+        set pending {}
+        for {set level [expr {[llength $levels] - 1}]} {$level >= 0} {incr level -1} {
+            set stop ${side}$level
+            if {![dict exists $stops $stop]} continue
+            set pins $pending
+            if {[dict exists $loads $stop]} {
+                lappend pins {*}[dict get $loads $stop]
+            }
+            if {![llength $pins]} continue
+            insert_buffer -buffer_cell $trunk_buffer -net [get_nets $clock] -load_pins $pins \
+                -location [dict get $stops $stop] -buffer_name clktrunk_${clock}_$stop -net_name ${clock}_$stop
+            set pending [list [get_pins [[new_buffer [lindex $pins 0]] getName]/A]]
+        }
+        if {[llength $pending]} {
+            dict lappend loads port {*}$pending
+        }
+    }
+
+    set pins [dict get $loads port]
+    insert_buffer -buffer_cell $trunk_buffer -net [get_nets $clock] -load_pins $pins \
+        -location $port_stop -buffer_name clktrunk_${clock}_port -net_name ${clock}_port
+    new_buffer [lindex $pins 0]
+}
+global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -87,18 +329,28 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # Only listed nets get a tree, so every gated clock is listed too
-set listed_nets $region_nets
+set listed_nets {}
+foreach entry $region_roots {
+    lappend listed_nets [[[$block findInst [lindex $entry 0]] findITerm Y] getNet]
+}
+foreach name $gate_roots {
+    lappend listed_nets [[[$block findInst $name] findITerm Y] getNet]
+}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm GCLK] getNet]
         if {$net ne "NULL"} {
-            lappend listed_nets [$net getName]
+            lappend listed_nets $net
         }
     }
 }
+set listed_names {}
+foreach net $listed_nets {
+    lappend listed_names [$net getName]
+}
 
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-    -clk_nets [join $listed_nets " "] -sink_clustering_enable
+    -clk_nets [join $listed_names " "] -sink_clustering_enable
 repair_clock_nets
 
 set_propagated_clock [all_clocks]
@@ -108,12 +360,16 @@ estimate_parasitics -placement
 # Balancing helpers
 # ----------------------------------------------------------------------------
 
-# Clock arrival at a pin in ps, at the slow corner
-proc arrival {pin} {
+# Clock arrival at a pin in ps, at the slow corner or the mean of both.
+# Delay cells and wires scale apart between the corners, so a branch
+# balanced at the mean is as far off at one corner as at the other.
+proc arrival {pin {corner mid}} {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     dict for {clock corners} $arrivals {
-        if {[dict exists $corners slow]} {
-            return [sta::time_sta_ui [dict get $corners slow]]
+        if {[dict exists $corners slow] && [dict exists $corners fast]} {
+            set slow [dict get $corners slow]
+            set fast [dict get $corners fast]
+            return [sta::time_sta_ui [expr {$corner eq "slow" ? $slow : ($slow + $fast) / 2}]]
         }
     }
     utl::error FLW 143 "No clock reaches [get_full_name $pin]"
@@ -145,10 +401,10 @@ proc flops_below {net} {
     return $flops
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {corner mid}} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [arrival $pin]}]
+        set sum [expr {$sum + [arrival $pin $corner]}]
     }
     return [expr {$sum / [llength $pins]}]
 }
@@ -157,18 +413,20 @@ proc mean_arrival {pins} {
 # feeds (the pins to average) come within half a step of its target. Each
 # entry is {pin target measured}. The chains are legalised before every
 # measurement, because a chain stacked on one spot is spread far by it.
+# Each pass covers three quarters of the gap, since a chain can be
+# lengthened but not shortened, and its wires add to the cells' delay.
 set delay_count 0
-proc balance {entries} {
+proc balance {entries {corner mid}} {
     global delay_cell delay_step delay_count dbu
-    for {set pass 0} {$pass < 3} {incr pass} {
+    for {set pass 0} {$pass < 5} {incr pass} {
         set inserted 0
         foreach entry $entries {
             lassign $entry pin target measured
-            set gap [expr {$target - [mean_arrival $measured]}]
+            set gap [expr {$target - [mean_arrival $measured $corner]}]
             if {$gap <= $delay_step / 2} continue
             set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
             set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-            for {set step 0} {$step < max(1, round($gap / $delay_step))} {incr step} {
+            for {set step 0} {$step < max(1, round(0.75 * $gap / $delay_step))} {incr step} {
                 insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location \
                     -buffer_name clkdelay_$delay_count -net_name clkdelay_$delay_count
                 [sta::sta_to_db_net [$pin net]] setSigType CLOCK
@@ -182,190 +440,200 @@ proc balance {entries} {
     }
 }
 
-# True for a net that reaches its clock port through buffers alone. Only
-# such nets may take a sink that moves, because a gated net would change the
-# function.
-proc ungated {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 1
-}
-
-# Ungated tree nets of a clock with the arrival at their driver and its
-# place, leaving out the delay chains of single sinks
-proc tree_nets {clock} {
-    global block
+# Nets of the register trees below the region roots of a clock, with the
+# arrival at their driver and its place
+proc register_tree_nets {clock} {
+    global block region_roots
     set found {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [string match clkdelay_* [$net getName]] || ![ungated $net]} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            if {![string match BUF* [[$driver getMaster] getName]]} continue
-            set pin [get_pins [$driver getName]/Y]
-            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-            if {![dict exists $arrivals $clock slow]} continue
+    foreach entry $region_roots {
+        lassign $entry name root_clock
+        if {$root_clock ne $clock} continue
+        set pending [list [[$block findInst $name] findITerm Y]]
+        while {[llength $pending]} {
+            set pending [lassign $pending output]
+            # The tree builder's dummy loads drive nothing
+            if {[$output getNet] eq "NULL"} continue
+            set driver [$output getInst]
             set box [$driver getBBox]
-            lappend found [list $net [sta::time_sta_ui [dict get $arrivals $clock slow]] [$box xMin] [$box yMin]]
+            lappend found [list [$output getNet] [arrival [get_pins [$driver getName]/Y]] [$box xMin] [$box yMin]]
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend pending [[$iterm getInst] findITerm Y]
+                }
+            }
         }
     }
     return $found
-}
-
-# Move a clock pin to the latest tree net within reach that still reaches it
-# by the target, allowing for the wire to it
-proc hang_pin {pin target clock} {
-    global dbu hang_reach
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set box  [$inst getBBox]
-    set best ""
-    set best_arrival -1
-    foreach candidate [tree_nets $clock] {
-        lassign $candidate net net_arrival x y
-        set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
-        if {$distance > $hang_reach} continue
-        set estimate [expr {$net_arrival + 0.35 * $distance + 15}]
-        if {$estimate <= $target && $estimate > $best_arrival} {
-            set best $net
-            set best_arrival $estimate
-        }
-    }
-    if {$best eq ""} {
-        utl::warn FLW 144 "No tree net within reach of [get_full_name $pin] for $target ps"
-        return 0
-    }
-    set iterm [$inst findITerm [get_name [$pin port]]]
-    $iterm disconnect
-    $iterm connect $best
-    refresh
-    return 1
-}
-
-# The tiles' registers sit one SS view insertion behind their clock pins
-proc view_insertion {path} {
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-        if {[regexp $pattern $text -> value]} {
-            lappend values $value
-        }
-    }
-    if {[llength $values] != 2} {
-        utl::error FLW 142 "No clock insertion in $path"
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
 # ----------------------------------------------------------------------------
 # Balancing
 # ----------------------------------------------------------------------------
 
-# Every register of a clock is brought to one target, the latest regional
-# mean. Early regions, gates, tiles and SRAMs are delayed, and late gates
-# move up their tree.
-set insertion [view_insertion $views/wge_tile_ss.lib]
+# Every register of a clock is brought to one target: the latest of the
+# region means, the gated means and the tiles' registers, each taken as
+# built. Everything earlier is delayed to it. The tiles' registers count
+# one view insertion, the mean of both corners, behind their pins.
+source flow/wge_top/clock_report.tcl
+set insertion 0.0
+foreach view {ss ff} {
+    lassign [view_insertion $views/wge_tile_$view.lib] insertion_min insertion_max
+    set insertion [expr {$insertion + ($insertion_min + $insertion_max) / 4}]
+}
 refresh
 
 set regions {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clkroot_(clk|ring_clk)_} [$inst getName] -> clock]} {
-        set flops [flops_below [[$inst findITerm Y] getNet]]
-        if {[llength $flops]} {
-            lappend regions [list $inst $clock $flops [mean_arrival $flops]]
-        }
+foreach entry $region_roots {
+    lassign $entry name clock
+    set flops [flops_below [[[$block findInst $name] findITerm Y] getNet]]
+    if {[llength $flops]} {
+        lappend regions [list $name $clock $flops [mean_arrival $flops]]
     }
 }
 
-set targets [dict create clk 0.0 ring_clk 0.0]
-foreach region $regions {
-    lassign $region inst clock flops mean
-    dict set targets $clock [expr {max([dict get $targets $clock], $mean)}]
+# The gate root that a pin hangs on, through the tree's buffers
+proc root_of {pin} {
+    global gate_roots
+    set net [sta::sta_to_db_net [$pin net]]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[$driver getName] in $gate_roots} {
+            return [$driver getName]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
 }
-utl::info FLW 145 "Register targets (ps): $targets, tile insertion $insertion"
 
-set entries {}
-foreach region $regions {
-    lassign $region inst clock flops mean
-    lappend entries [list [get_pins [$inst getName]/A] [dict get $targets $clock] $flops]
-}
-balance $entries
-
-set entries {}
+set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set pin [get_pins [$inst getName]/CLK]
     set flops [flops_below [[$inst findITerm GCLK] getNet]]
     if {![llength $flops]} continue
-    set clock [expr {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] ? "clk" : "ring_clk"}]
-    set late [expr {[mean_arrival $flops] - [dict get $targets $clock]}]
-    if {$late > $delay_step / 2} {
-        hang_pin $pin [expr {[arrival $pin] - $late}] $clock
+    set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] 0]
+    lappend gates [list $pin $clock $flops [mean_arrival $flops] [root_of $pin]]
+}
+
+set targets [dict create clk 0.0 ring_clk 0.0]
+foreach entry [concat $regions $gates] {
+    lassign $entry pin clock flops mean
+    dict set targets $clock [expr {max([dict get $targets $clock], $mean)}]
+}
+foreach entry $tile_drivers {
+    lassign $entry inst driver
+    set registers [expr {[arrival [get_pins [$inst getName]/clk]] + $insertion}]
+    dict set targets clk [expr {max([dict get $targets clk], $registers)}]
+}
+utl::info FLW 145 "Register targets (ps, mean of both corners): $targets, tile insertion [format %.1f $insertion]"
+
+# One chain at each gate root brings its latest gate to the target, and the
+# gates are then trimmed one at a time
+set latest [dict create]
+foreach entry $gates {
+    lassign $entry pin clock flops mean root
+    if {$root ne "" && (![dict exists $latest $root] || $mean > [lindex [dict get $latest $root] 1])} {
+        dict set latest $root [list $clock $mean $flops]
     }
+}
+set entries {}
+dict for {root entry} $latest {
+    lassign $entry clock mean flops
+    lappend entries [list [get_pins $root/A] [dict get $targets $clock] $flops]
+}
+balance $entries
+
+set entries {}
+foreach entry $regions {
+    lassign $entry name clock flops mean
+    lappend entries [list [get_pins $name/A] [dict get $targets $clock] $flops]
+}
+foreach entry $gates {
+    lassign $entry pin clock flops mean
     lappend entries [list $pin [dict get $targets $clock] $flops]
 }
-detailed_placement
-refresh
 balance $entries
 
-# The tiles' registers are due at the target, one insertion after their pins
-set entries {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "wge_tile"} {
-        set pin [get_pins [$inst getName]/clk]
-        lappend entries [list $pin [expr {[dict get $targets clk] - $insertion}] [list $pin]]
+# The tiles' registers and the SRAMs are due at the mean of the balanced
+# registers, which lies a few ps before the target. The tiles are balanced
+# at the slow corner alone. Their own trees scale more between the corners
+# than the top's, and the slow corner carries setup across the tile edges
+# and the tile-row scan outputs, while hold is repaired at the fast one.
+set registers {}
+foreach entry [concat $regions $gates] {
+    lassign $entry pin clock flops
+    if {$clock eq "clk"} {
+        lappend registers {*}$flops
     }
 }
-balance $entries
+set register_mean [mean_arrival $registers]
+set register_slow [mean_arrival $registers slow]
+lassign [view_insertion $views/wge_tile_ss.lib] insertion_min insertion_max
+set insertion_slow [expr {($insertion_min + $insertion_max) / 2}]
+utl::info FLW 146 "clk registers: mean [format %.1f $register_mean] ps, [format %.1f $register_slow] ps at SS"
 
-# Each SRAM joins the register tree at the register target
+set entries {}
+foreach entry $tile_drivers {
+    lassign $entry inst driver
+    lappend entries [list [get_pins $driver/A] [expr {$register_slow - $insertion_slow}] \
+        [list [get_pins [$inst getName]/clk]]]
+}
+balance $entries slow
+
+# Each SRAM joins the latest register tree net within reach that still
+# meets the target, allowing for the wire and one buffer. Failing that, it
+# joins the nearest one. The buffer stands at the SRAM pin, because the
+# pin's 25 fF on a leaf net made that leaf's registers 80 ps late.
+set tree_nets [register_tree_nets clk]
 foreach inst $srams {
     set pin [$inst findITerm clk]
-    set box [$inst getBBox]
+    lassign [iterm_um $pin] pin_x pin_y
     set best ""
-    foreach candidate [tree_nets clk] {
+    set nearest ""
+    foreach candidate $tree_nets {
         lassign $candidate net net_arrival x y
-        set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
-        set estimate [expr {$net_arrival + 0.35 * $distance + 15}]
-        if {$distance <= $hang_reach && $estimate <= [dict get $targets clk]
+        set distance [expr {abs([to_um $x] - $pin_x) + abs([to_um $y] - $pin_y)}]
+        set estimate [expr {$net_arrival + 0.35 * $distance + $delay_step}]
+        if {$distance <= $hang_reach && $estimate <= $register_mean
             && ($best eq "" || $estimate > $best_estimate)} {
             set best $net
             set best_estimate $estimate
         }
-    }
-    # Failing that, the nearest ungated net, which comes late
-    if {$best eq ""} {
-        foreach candidate [tree_nets clk] {
-            lassign $candidate net net_arrival x y
-            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-            if {$best eq "" || $distance < $nearest} {
-                set best $net
-                set nearest $distance
-            }
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
         }
-        utl::warn FLW 141 "[$inst getName] joins [$best getName], later than the register target"
+    }
+    if {$best eq ""} {
+        utl::warn FLW 141 "[$inst getName] joins [$nearest getName], [format %.0f $nearest_distance] um away"
+        set best $nearest
     }
     $pin connect $best
 }
 refresh
+foreach inst $srams {
+    set pin [$inst findITerm clk]
+    insert_buffer -buffer_cell $region_buffer -load_pins [get_pins [$inst getName]/clk] -location [iterm_um $pin] \
+        -buffer_name clkdelay_$delay_count -net_name clkdelay_$delay_count
+    [$pin getNet] setSigType CLOCK
+    incr delay_count
+}
+detailed_placement
+refresh
 set entries {}
 foreach inst $srams {
     set pin [get_pins [$inst getName]/clk]
-    lappend entries [list $pin [dict get $targets clk] [list $pin]]
+    lappend entries [list $pin $register_mean [list $pin]]
 }
 balance $entries
+global_connect
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the tree is final
@@ -379,6 +647,7 @@ report_top_stage 4_cts_tree
 # Timing repair
 # ----------------------------------------------------------------------------
 
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
@@ -393,23 +662,6 @@ estimate_parasitics -placement
 report_top_stage 4_cts
 report_clock_skew -setup > $build/reports/4_cts.skew.txt
 report_clock_skew -hold >> $build/reports/4_cts.skew.txt
-
-# Clock arrival at the tiles' registers against the top's own registers, at
-# the slow corner
-set top_arrival [mean_clock_arrival clk slow]
-set handle [open $build/reports/4_cts.tiles.txt w]
-puts $handle [format "%-16s %10s %12s %10s" tile clk_pin_ps registers_ps offset_ps]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "wge_tile"} continue
-    set pin_arrival [arrival [get_pins [$inst getName]/clk]]
-    set registers [expr {$pin_arrival + $insertion}]
-    puts $handle [format "%-16s %10.1f %12.1f %10.1f" [$inst getName] $pin_arrival $registers [expr {$registers - $top_arrival}]]
-}
-foreach inst $srams {
-    puts $handle [format "%-16s %10.1f" [$inst getName] [arrival [get_pins [$inst getName]/clk]]]
-}
-puts $handle [format "top registers: mean arrival %.1f ps; tile insertion (SS view): %.1f ps" $top_arrival $insertion]
-close $handle
-puts [exec cat $build/reports/4_cts.tiles.txt]
+report_tile_clocks $build/reports/4_cts.tiles.txt
 
 save_stage 4_cts

@@ -6,7 +6,6 @@ source flow/wge_top/setup.tcl
 
 set ::clock_tree_built 1
 open_top_stage 4_cts
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Reports

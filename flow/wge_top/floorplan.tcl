@@ -72,9 +72,13 @@ utl::info FLW 110 "Tile [to_um $tile_w] x [to_um $tile_h] um, array $rows x $col
 utl::info FLW 111 "Die [to_um $width] x [to_um $height] um, notch x < [to_um $notch_x] and y > [to_um $notch_y]"
 utl::info FLW 112 "Array x [to_um $array_x] to [to_um [expr {$array_x + $array_w}]], y [to_um $array_y] to [to_um [expr {$array_y + $array_h}]]"
 
+# The core stops one row short of the south and north edges, because
+# pdngen drops the vias of a rail that lies half outside the die. Such a
+# rail left the cells of the south row off VSS.
+set row_height [[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite] getHeight]
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 [to_um $width] [to_um $height]] \
-    -core_area [list 0 0 [to_um $width] [to_um $height]]
+    -core_area [list 0 [to_um $row_height] [to_um $width] [to_um [expr {$height - $row_height}]]]
 source $kit/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------

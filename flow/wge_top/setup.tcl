@@ -33,11 +33,14 @@ set place_density 0.45
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# The delay step is one delay cell's delay, the mean of both corners (ps)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root    BUFx12_ASAP7_75t_L
 set region_buffer BUFx12f_ASAP7_75t_L
-set delay_cell    BUFx2_ASAP7_75t_R
-set delay_step    25.0
+set trunk_buffer  BUFx16f_ASAP7_75t_L
+set delay_cell    BUFx4_ASAP7_75t_L
+set delay_step    21.0
+set gate_span     80.0
 set hang_reach    80.0
 set hold_margin   10
 
@@ -98,6 +101,8 @@ proc open_top_netlist {} {
     read_constraints
 }
 
+# Once the tree exists, the constraints measure the mean clock arrival, which
+# needs the wire estimates first
 proc open_top_stage {stage} {
     global build signal_layers clock_layers
     read_kit_liberty
@@ -105,7 +110,15 @@ proc open_top_stage {stage} {
     read_db $build/$stage.odb
     apply_top_settings
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    if {[info exists ::clock_tree_built]} {
+        estimate_parasitics -placement
+    }
     read_constraints
+}
+
+# The shared route and finish scripts open their stage through this
+proc open_stage {stage} {
+    open_top_stage $stage
 }
 
 # ----------------------------------------------------------------------------

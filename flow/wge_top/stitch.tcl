@@ -1,9 +1,10 @@
 # ============================================================================
-# stitch.tcl  Stitch the top's own flops into chains 12 to 15
+# stitch.tcl  Stitch the top's scan chains and tile-row chain stages
 # ============================================================================
 
 # Chains 12 to 14 take the clk flops, in three bands from west to east, and
-# chain 15 the ring_clk flops. The tile chains 0 to 11 are joined in the RTL.
+# chain 15 the ring_clk flops. The tile chains 0 to 11 are joined in the RTL,
+# and each gets a stage flop of the top beside each of its pins.
 
 set block [ord::get_db_block]
 
@@ -133,6 +134,7 @@ set handle [open $build/scan_chains.txt w]
 puts $handle "# chain position instance"
 puts $handle "# scan_in\[k\] feeds position 0 and the last position drives scan_out\[k\]."
 puts $handle "# Each flop passes QN to the next, so the chain inverts at every link."
+puts $handle "# Chains 0 to 11 list only their two stage flops, with the tile flops between."
 
 dict for {chain flops} $members {
     if {[llength $flops] == 0} {
@@ -213,5 +215,71 @@ dict for {chain flops} $members {
     }
 
     utl::info FLW 134 "Scan chain $chain: $position flops"
+}
+
+# ----------------------------------------------------------------------------
+# Tile-row chain stages
+# ----------------------------------------------------------------------------
+
+# A tile-row chain runs about 250 um from its south pins to the far end of
+# its tile row and back. Once the tiles' insertion counts, that wire does not
+# fit the 555 ps functional port budget. A stage flop beside each pin takes
+# D and SI both from the chain, so the chain is one flop longer at each end
+# in either mode, and the port sees a flop of the top.
+set tile_lengths [dict create]
+set listing [open [file join [file dirname $views] scan_chains.txt]]
+foreach line [split [read $listing] "\n"] {
+    if {[regexp {^(\d+) \d+ } $line -> tile_chain]} {
+        dict incr tile_lengths $tile_chain
+    }
+}
+close $listing
+
+set columns 0
+foreach inst [$block getInsts] {
+    if {[regexp {u_tile_r\d+_c(\d+)$} [$inst getName] -> column]} {
+        set columns [expr {max($columns, $column + 1)}]
+    }
+}
+
+set stage_master [[lindex [lindex $core_flops 0] 0] getMaster]
+set clock_net    [[$block findBTerm clk] getNet]
+set enable_net   [[$block findBTerm scan_en] getNet]
+
+proc add_stage {name chain_net location} {
+    global block stage_master clock_net enable_net
+    set flop [odb::dbInst_create $block $stage_master $name]
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm D] connect $chain_net
+    [$flop findITerm SI] connect $chain_net
+    set output [odb::dbNet_create $block ${name}_q]
+    [$flop findITerm QN] connect $output
+    lassign $location x y
+    $flop setLocation $x [expr {$y + round([$block getDbUnitsPerMicron])}]
+    $flop setPlacementStatus PLACED
+    return $output
+}
+
+for {set chain 0} {$chain < 12} {incr chain} {
+    set entry [$block findBTerm scan_in\[$chain\]]
+    set chain_net [$entry getNet]
+    set output [add_stage scan_in_stage_$chain $chain_net [pin_centre $entry]]
+    foreach iterm [$chain_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "scan_in_stage_$chain"} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+
+    set exit [$block findBTerm scan_out\[$chain\]]
+    set output [add_stage scan_out_stage_$chain [$exit getNet] [pin_centre $exit]]
+    $exit disconnect
+    $exit connect $output
+
+    set tiles [expr {$columns * [dict get $tile_lengths [expr {$chain % [dict size $tile_lengths]}]]}]
+    puts $handle "$chain 0 scan_in_stage_$chain"
+    puts $handle "$chain [expr {$tiles + 1}] scan_out_stage_$chain"
+    utl::info FLW 135 "Scan chain $chain: 2 stage flops around $tiles tile flops"
 }
 close $handle

@@ -60,10 +60,34 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/wge_top/clock.tcl $(TOP_SETUP) $(TOP_S
 $(TOP)/4_eco.odb: $(TOP)/4_cts.odb flow/wge_top/eco.tcl $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/eco.tcl 2>&1 | tee $(@D)/logs/4_eco.log
 
+$(TOP)/5_route.odb: $(TOP)/4_eco.odb flow/lib/route.tcl $(TOP_SETUP) $(TOP_SDC)
+	DESIGN=wge_top $(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb flow/lib/finish.tcl $(TOP_SETUP) $(TOP_SDC)
+	DESIGN=wge_top ROUTED_STAGE=5_route $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_final.log
+
+# The tiles come from their own GDS. The SRAMs have none in the kit, so
+# their cells stay empty.
+TOP_LEFS := $(KIT_LEFS) $(TILE_VIEWS)/wge_tile.lef $(foreach ram,fakeram7_256x32 fakeram_256x64,$(KIT)/lef/$(ram).lef)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds
+	@mkdir -p $(@D)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(@D)/objects/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=wge_top -rd in_def=$< \
+	  -rd in_files="$(KIT_GDS) $(TILE)/6_final.gds" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(@D)/objects/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/logs/6_gds.log
+
+runs/wge_top_route.png: $(TOP)/6_final.odb
+	convert $(TOP)/images/6_final.png -resize 600x600 -colors 16 -strip PNG8:$@
+
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-eco:       $(TOP)/4_eco.odb
+top-route:     $(TOP)/5_route.odb
+top-final:     $(TOP)/6_final.gds runs/wge_top_route.png
 
 top-check: $(TOP)/3_place.odb
 	$(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_top_floorplan.log
@@ -71,4 +95,4 @@ top-check: $(TOP)/3_place.odb
 clean-top:
 	rm -rf $(TOP)
 
-.PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-check clean-top
+.PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-route top-final top-check clean-top
