@@ -94,6 +94,16 @@ foreach row [$block getRows] {
 }
 result [expr {$rows_inside == 0}] "no row in the notch ($rows_inside found)"
 
+# A rail on the die edge gets no via to the straps
+set rows_low  $height
+set rows_high 0
+foreach row [$block getRows] {
+    set rows_low  [expr {min($rows_low, [[$row getBBox] yMin])}]
+    set rows_high [expr {max($rows_high, [[$row getBBox] yMax])}]
+}
+result [expr {$rows_low > 0 && $rows_high < $height}] \
+    "rows clear of the south and north die edges (y [um $rows_low] to [um $rows_high] um)"
+
 set wires_inside 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
