@@ -14,3 +14,7 @@ wge_tile_route,wge_tile,3,5_1_grt_before_repair,28234,3734.1,73.008 x 88.560,0.5
 wge_tile_route,wge_tile,3,5_1_grt,28266,3736.7,73.008 x 88.560,0.581,0.7,0.0,10.1,wge_tile_route.rst,0,
 wge_tile_route,wge_tile,3,5_route,28266,3736.7,73.008 x 88.560,0.581,,,,wge_tile_route.rst,,0
 wge_tile_route,wge_tile,3,6_final,28266,3736.7,73.008 x 88.560,0.581,31.5,0.0,7.9,wge_tile_route.rst,,0
+wge_top_place,wge_top,3,3_place,27144,83965.6,490.752 x 291.600,0.587,-42.0,-42.0,-50.1,wge_top_place.rst,,
+wge_top_route_pass1,wge_top,3,4_eco,33519,84594.4,490.752 x 291.600,0.591,-62.0,-133.5,9.7,wge_top_route.rst,,
+wge_top_route_pass1,wge_top,3,5_1_grt,33855,84625.0,490.752 x 291.600,0.591,-18.0,-18.0,9.7,wge_top_route.rst,0,
+wge_top_route_pass1,wge_top,3,6_final,26311,4009.5,490.752 x 291.600,0.591,-27.8,,-13.5,wge_top_route.rst,,0
