@@ -18,3 +18,7 @@ wge_top_place,wge_top,3,3_place,27144,83965.6,490.752 x 291.600,0.587,-42.0,-42.
 wge_top_route_pass1,wge_top,3,4_eco,33519,84594.4,490.752 x 291.600,0.591,-62.0,-133.5,9.7,wge_top_route.rst,,
 wge_top_route_pass1,wge_top,3,5_1_grt,33855,84625.0,490.752 x 291.600,0.591,-18.0,-18.0,9.7,wge_top_route.rst,0,
 wge_top_route_pass1,wge_top,3,6_final,26311,4009.5,490.752 x 291.600,0.591,-27.8,,-13.5,wge_top_route.rst,,0
+wge_top_route,wge_top,3,3_place,27315,83991.3,490.752 x 291.600,0.588,15.4,0.0,-50.8,wge_top_route.rst,,
+wge_top_route,wge_top,3,4_eco,33786,84630.0,490.752 x 291.600,0.592,-17.6,-31.9,9.4,wge_top_route.rst,,
+wge_top_route,wge_top,3,5_1_grt,34147,84662.2,490.752 x 291.600,0.593,-0.2,-0.2,10.0,wge_top_route.rst,0,
+wge_top_route,wge_top,3,6_final,26625,4047.4,490.752 x 291.600,0.593,27.3,0.0,-16.2,wge_top_route.rst,,1

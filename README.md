@@ -12,13 +12,12 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 The design is **not signed off**. The tile is: a whole run of
 `signoff run signoff/wge_tile.toml` gives `SIGNOFF PASS` (`runs/wge_tile_signoff.txt`,
-figures in `runs/signoff.csv`). The top has been routed once to GDS and run
-through the command's timing and layout groups, which left a few misses
-(`runs/wge_top_route.rst`): setup -27.8 ps and hold -13.5 ps on scan ports,
-542 cut-off VSS pins of fill and edge rows, and slew on four pins. A second
-pass with a rebuilt clock tree and a fixed row margin was being routed at the
-last record. The top's whole run, DRC, LVS and flat timing across the
-hierarchy are open. What is open stands in `signoff/pending` and below.
+figures in `runs/signoff.csv`). The top is routed to GDS and has been run
+through the command's timing and layout groups (`runs/wge_top_route.rst`):
+setup is met (+27.3 ps), and the misses are hold of up to 16.2 ps on scan
+inputs, one port-skew and five slew items, and one M5 spacing marker. No
+post-route repair round has run yet. The top's whole run, DRC, LVS and flat
+timing across the hierarchy are open. What is open stands in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -46,11 +45,10 @@ produced it (records in `runs/`, sign-off reports under `build/signoff/`).
 | No unknown control output after reset | none | none in 981 clk cycles | `make check-four-state` |
 | Skew at the top's edge pairs | 30 ps | 60.8 ps at FF, 35.9 ps at SS (estimate, `4_eco`) | `make check-skew` (missed) |
 | Top clock spread | 100 ps | 61.5 ps at SS (estimate, `4_eco`) | `make check-skew` |
-| Top setup at SS, first routed pass | slack >= 0 | -27.8 ps (one scan-port path); TT +52.4 ps, FF +98.2 ps | `signoff --only timing,layout` (`runs/wge_top_route.rst`) |
-| Top hold, first routed pass | slack >= 0 | -13.5 ps at SS, -11.7 ps at FF (scan ports) | same |
-| Top clock skew, first routed pass | 100 ps | 93.1 ps | same |
-| Top routing | no violation | 0 router violations, no open or short | same |
-| Top IR drop (share of 3%) | 2% | not computed: VSS of fill and edge rows cut off | same |
+| Top setup at SS, routed | slack >= 0 | +27.3 ps | `signoff --only timing,layout` (`runs/wge_top_route.rst`) |
+| Top hold, routed | slack >= 0 | -15.2 ps at SS, -12.3 ps at FF (scan inputs, no post-route repair yet) | same |
+| Top IR drop (share of 3%) | 2% | 1.28% (190.0 mW, tiles at their own power) | same |
+| Top routing | no violation | one M5 spacing marker | same |
 | Top DRC, LVS | clean | not run | |
 | Flat timing across the hierarchy | SS and FF | not run on final views; a dry run on `4_eco` without top parasitics read +37.0 ps setup and -59.0 ps hold | `make check-flat` |
 
