@@ -267,9 +267,9 @@ end through its own synchronizer, and the data that it holds has no reset.
 8.1 Core reset alone
 --------------------
 
-The core enters reset by the third rising edge of ``clk`` after ``rst_n``
-falls, and stays in reset until the third rising edge of ``clk`` after it
-rises. ``act_tready``, ``grad_tready`` and
+The core enters reset by the fourth rising edge of ``clk`` after ``rst_n``
+falls, and stays in reset until the fourth rising edge of ``clk`` after it
+rises (two synchronizer stages and a copy of the reset in each region). ``act_tready``, ``grad_tready`` and
 ``rd_tvalid`` are low. The current pass, its fold and any readout are
 abandoned, the command waiting in the crossing is dropped, and the status
 counts and error flags are cleared. Store and line buffer contents are kept,
@@ -306,8 +306,11 @@ pass, whose first beats transfer in the cycles after the core takes it.
 ======
 
 In shift mode ``scan_en`` is 1 and ``clk`` and ``ring_clk`` run at 100 MHz.
-Chains 0 to 11 run through one tile row each: chain ``4 * r + k`` enters tile
-column 0 of row ``r`` on its chain ``k`` and leaves column 3. Chains 12 to 14
+Chains 0 to 11 run through one tile row each: chain ``4 * r + k`` enters a
+stage register of the top, then tile column 0 of row ``r`` on its chain ``k``,
+leaves column 3 and passes a second stage register before ``scan_out``, so it
+is two flip-flops longer than its tiles' chains. Chains 12 to 14
 hold the top's ``clk`` registers and chain 15 its ``ring_clk`` registers, so
-no chain mixes clocks. Every chain inverts, because the kit's scan flip-flop
-has only an inverted output.
+no chain mixes clocks. Each flip-flop of a chain inverts, because the kit's
+scan flip-flop has only an inverted output. The stage registers are the
+exception, since their output passes an inverter in the netlist.

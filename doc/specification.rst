@@ -192,7 +192,8 @@ core's full status after every reset of the crossing and whenever it differs
 from the last acknowledged copy, and completion is kept as a count, so no
 completion is lost to a reset. ``rst_n`` and ``ring_rst_n`` are each
 synchronized by two flip-flops in their own domain and used as synchronous
-resets, so every flip-flop can be a scan flip-flop without reset (ASAP7 has no
+resets (the core's reset is copied once more into each region, one cycle
+later), so every flip-flop can be a scan flip-flop without reset (ASAP7 has no
 scan flip-flop with an asynchronous reset). The tile's ``rst_n`` is
 synchronous. What a reset of each domain alone does is given in section 8 of
 the interface specification.
@@ -200,8 +201,11 @@ the interface specification.
 Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1, with both
 clocks at 100 MHz. Every flip-flop is a scan flip-flop. Each tile has four
 chains, entering on its west edge and leaving on its east edge, and the top
-joins them through each tile row. The top's own flip-flops form separate
-chains, one clock domain each. Clock gates are the kit's ICG cells behind a
+joins them through each tile row. A stage register of the top stands beside
+each end of a tile-row chain (``scan_in_stage`` and the ``scan_out``
+registers), because the chain's wire along its row does not fit the port
+budgets. The top's own flip-flops form separate chains, one clock domain
+each. Clock gates are the kit's ICG cells behind a
 wrapper, with the test enable on ``scan_en``.
 
 7 Floorplan

@@ -934,10 +934,25 @@ module wge_top (
 
     // Chains 0 to 11 run through the tile rows. Chains 12 to 15 hold the
     // top's own flops and are stitched after synthesis.
-    assign scan_r0[3:0] = scan_in[3:0];
-    assign scan_r1[3:0] = scan_in[7:4];
-    assign scan_r2[3:0] = scan_in[11:8];
+    //
+    // A tile-row chain runs about 250 um from its pins along its tile row
+    // and back, which does not fit the port budgets once the tiles'
+    // insertion counts. A stage register of the top stands beside each of
+    // its pins, so the ports see registers of the top, and each chain is one
+    // register longer at each end. In functional mode the tiles ignore
+    // scan_in, and scan_out carries whatever the chains hold.
+    reg [11:0] scan_in_stage;
+    reg [11:0] scan_out_stage;
 
-    assign scan_out = {4'd0, scan_r2[19:16], scan_r1[19:16], scan_r0[19:16]};
+    always @(posedge clk) begin
+        scan_in_stage  <= scan_in[11:0];
+        scan_out_stage <= {scan_r2[19:16], scan_r1[19:16], scan_r0[19:16]};
+    end
+
+    assign scan_r0[3:0] = scan_in_stage[3:0];
+    assign scan_r1[3:0] = scan_in_stage[7:4];
+    assign scan_r2[3:0] = scan_in_stage[11:8];
+
+    assign scan_out = {4'd0, scan_out_stage};
 
 endmodule

@@ -60,3 +60,24 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each synchronized by two flops in every domain that uses it"
+
+# The command and status crossings are toggle handshakes (interface, section
+# 7.2): a request toggle and an acknowledge toggle, each synchronized by two
+# flops on the far side.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_cdc.request_reg", "u_cmd_cdc.acknowledge_reg", "u_status_cdc.request_reg", "u_status_cdc.acknowledge_reg"]
+reason = "request and acknowledge toggles of the command and status handshakes, two flops on the far side"
+
+# The held words are loaded before their request toggles and stay unchanged
+# until the far side's acknowledge comes back, so the far side reads them only
+# while they are stable.
+[[crossing]]
+scheme = "qualified"
+from   = ["cmd_word[*]_reg"]
+reason = "the held command word, read by the core only while the synchronized request says that it waits"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cdc.held[*]_reg"]
+reason = "the held status word, copied on the ring side only when the synchronized request toggles"

@@ -568,7 +568,7 @@ module wge_top_tb;
         if (!rst_n) begin
             core_fall_edges++;
             core_rise_edges = 0;
-            if (core_fall_edges >= 3)
+            if (core_fall_edges >= 4)
                 core_started = 1'b1;
         end else begin
             core_rise_edges++;
@@ -576,11 +576,12 @@ module wge_top_tb;
         end
     end
 
-    // The core is in reset from the third edge after rst_n falls until the
-    // third edge after it rises. The first two edges after the fall are left
-    // unchecked because the reset is synchronized.
+    // The core is in reset from the fourth edge after rst_n falls until the
+    // fourth edge after it rises. The first three edges after the fall are
+    // left unchecked because the reset is synchronized and then copied into
+    // each region.
     function automatic bit core_in_reset();
-        return core_fall_edges >= 3 || core_rise_edges == 1 || core_rise_edges == 2;
+        return core_fall_edges >= 4 || (core_rise_edges >= 1 && core_rise_edges <= 3);
     endfunction
 
     // ------------------------------------------------------------------------

@@ -224,10 +224,10 @@ module four_state_tb;
         rst_n      = 1'b1;
         ring_rst_n = 1'b1;
 
-        // Each domain leaves reset on its third rising edge
+        // The core leaves reset on its fourth rising edge, the ring on its third
         fork
             begin
-                repeat (3) @(posedge clk);
+                repeat (4) @(posedge clk);
                 core_checked = 1'b1;
             end
             begin
