@@ -43,10 +43,10 @@ libs: $(SS_LIBS) $(FF_LIBS)
 
 SYNTH_SCRIPTS := flow/synth/synth.tcl
 
-# Rerun synthesis when LANES changes on the command line
-build/synth/%.lanes: FORCE
-	@mkdir -p $(@D)
-	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+# Rerun synthesis when LANES changes on the command line. The file is
+# rewritten while the makefile is read, and only when the value differs, so
+# that an unchanged value leaves the tile's stages up to date.
+$(shell mkdir -p build/synth && (echo $(LANES) | cmp -s - build/synth/wge_tile.lanes || echo $(LANES) > build/synth/wge_tile.lanes))
 
 build/synth/wge_tile.v: $(TILE_SOURCES) $(SYNTH_SCRIPTS) $(SS_LIBS) build/synth/wge_tile.lanes
 	DESIGN=wge_tile PARAMETERS="LANES $(LANES)" \
@@ -203,8 +203,8 @@ check-placed-tile: $(TILE)/3_place.odb
 # ----------------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF) run signoff/wge_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/wge_top_function
-	$(SIGNOFF) run signoff/wge_tile.toml --only lock,design,bench -j 8 --out $(CI_OUT)/wge_tile_function
+	$(SIGNOFF) run signoff/wge_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/wge_top_function
+	$(SIGNOFF) run signoff/wge_tile.toml --only lock,design,bench,coverage -j 8 --out $(CI_OUT)/wge_tile_function
 
 ci-tile: tile_place tile_check check-placed-tile
 

@@ -32,7 +32,7 @@ def require(path, what):
 # Inputs
 # ----------------------------------------------------------------------------
 
-def chain_lengths(listing):
+def chain_positions(listing):
     positions = {}
     with open(listing) as handle:
         for line in handle:
@@ -43,6 +43,11 @@ def chain_lengths(listing):
                 fail(f"{listing}: unreadable line '{line.strip()}'")
             chain, position = int(fields[0]), int(fields[1])
             positions.setdefault(chain, []).append(position)
+    return positions
+
+
+def chain_lengths(listing):
+    positions = chain_positions(listing)
     lengths = {}
     for chain, found in positions.items():
         if sorted(found) != list(range(len(found))):
@@ -217,15 +222,28 @@ def main():
             netlist, stage = top_netlist(arguments.top_build, out_dir)
         listing = require(arguments.chains or os.path.join(arguments.top_build, "scan_chains.txt"),
                           "top chain listing")
-        top_chains = chain_lengths(listing)
-        if sorted(top_chains) != [12, 13, 14, 15]:
-            fail(f"{listing} lists chains {sorted(top_chains)}, not 12 to 15")
-
-        # Chain 4r + k runs through tile chain k of the four tiles of row r
-        lengths = dict(top_chains)
+        # Chains 12 to 15 hold the top's own flops. Chains 0 to 11 list only
+        # the top's two stage flops of each tile-row chain, at position 0 and
+        # after the tile flops; chain 4r + k runs through tile chain k of the
+        # four tiles of row r. Each stage passes QN through an inverter, so
+        # the stages add two flops and no inversion, and the parity that the
+        # bench expects from the length holds.
+        positions = chain_positions(listing)
+        if sorted(positions) != list(range(16)):
+            fail(f"{listing} lists chains {sorted(positions)}, not 0 to 15")
+        lengths = {}
+        for chain in range(12, 16):
+            if sorted(positions[chain]) != list(range(len(positions[chain]))):
+                fail(f"{listing}: chain {chain} has gaps or repeats in its positions")
+            lengths[chain] = len(positions[chain])
         for row in range(3):
             for chain in range(4):
-                lengths[4 * row + chain] = 4 * tile_chains[chain]
+                tiles = 4 * tile_chains[chain]
+                index = 4 * row + chain
+                if sorted(positions[index]) != [0, tiles + 1]:
+                    fail(f"{listing}: chain {index} lists positions {sorted(positions[index])}, "
+                         f"not the stages at 0 and {tiles + 1}")
+                lengths[index] = tiles + 2
         sources = [netlist, tile_netlist] + sorted(glob.glob("models/*.v"))
         print(f"scan_shift: top netlist {netlist} ({stage}), tiles from {tile_netlist}")
 

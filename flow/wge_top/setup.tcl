@@ -53,7 +53,7 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 
 source flow/lib/stage.tcl
-set_thread_count 4
+set_thread_count 8
 
 # ----------------------------------------------------------------------------
 # Macro views

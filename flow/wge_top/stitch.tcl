@@ -58,11 +58,19 @@ foreach clock {clk ring_clk} {
     }
 }
 
+# The tile-row chain stages of the RTL stand apart from the top's chains.
+# Synthesis names the output stages after the port that they drive, and
+# database names keep the netlist's escapes before brackets.
+proc is_chain_stage {name} {
+    return [regexp {^scan_(in_stage|out)\\\[\d+\\\]_reg$} $name]
+}
+
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
+    if {[is_chain_stage $name]} continue
     if {![dict exists $domain $name]} {
         utl::error FLW 131 "Scan flop $name has no clock"
     }
@@ -221,11 +229,9 @@ dict for {chain flops} $members {
 # Tile-row chain stages
 # ----------------------------------------------------------------------------
 
-# A tile-row chain runs about 250 um from its south pins to the far end of
-# its tile row and back. Once the tiles' insertion counts, that wire does not
-# fit the 555 ps functional port budget. A stage flop beside each pin takes
-# D and SI both from the chain, so the chain is one flop longer at each end
-# in either mode, and the port sees a flop of the top.
+# The RTL puts a stage register of the top beside each pin of a tile-row
+# chain (the scan section of wge_top). Each takes SI from its own D, so that
+# it is one link of its chain in either mode.
 set tile_lengths [dict create]
 set listing [open [file join [file dirname $views] scan_chains.txt]]
 foreach line [split [read $listing] "\n"] {
@@ -242,44 +248,35 @@ foreach inst [$block getInsts] {
     }
 }
 
-set stage_master [[lindex [lindex $core_flops 0] 0] getMaster]
-set clock_net    [[$block findBTerm clk] getNet]
-set enable_net   [[$block findBTerm scan_en] getNet]
-
-proc add_stage {name chain_net location} {
-    global block stage_master clock_net enable_net
-    set flop [odb::dbInst_create $block $stage_master $name]
-    [$flop findITerm CLK] connect $clock_net
-    [$flop findITerm SE] connect $enable_net
-    [$flop findITerm D] connect $chain_net
-    [$flop findITerm SI] connect $chain_net
-    set output [odb::dbNet_create $block ${name}_q]
-    [$flop findITerm QN] connect $output
-    lassign $location x y
-    $flop setLocation $x [expr {$y + round([$block getDbUnitsPerMicron])}]
-    $flop setPlacementStatus PLACED
-    return $output
+proc join_stage {name} {
+    global block
+    set flop [$block findInst $name]
+    if {$flop eq "NULL" || ![string match SDFH* [[$flop getMaster] getName]]} {
+        utl::error FLW 136 "No scan flop $name in the netlist"
+    }
+    set data [[$flop findITerm D] getNet]
+    if {$data eq "NULL"} {
+        utl::error FLW 137 "$name has no D"
+    }
+    [$flop findITerm SI] connect $data
 }
 
 for {set chain 0} {$chain < 12} {incr chain} {
-    set entry [$block findBTerm scan_in\[$chain\]]
-    set chain_net [$entry getNet]
-    set output [add_stage scan_in_stage_$chain $chain_net [pin_centre $entry]]
-    foreach iterm [$chain_net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "scan_in_stage_$chain"} {
-            $iterm disconnect
-            $iterm connect $output
-        }
-    }
-
-    set exit [$block findBTerm scan_out\[$chain\]]
-    set output [add_stage scan_out_stage_$chain [$exit getNet] [pin_centre $exit]]
-    $exit disconnect
-    $exit connect $output
+    join_stage "scan_in_stage\\\[$chain\\\]_reg"
+    join_stage "scan_out\\\[$chain\\\]_reg"
 
     set tiles [expr {$columns * [dict get $tile_lengths [expr {$chain % [dict size $tile_lengths]}]]}]
-    puts $handle "$chain 0 scan_in_stage_$chain"
-    puts $handle "$chain [expr {$tiles + 1}] scan_out_stage_$chain"
+    puts $handle "$chain 0 scan_in_stage\\\[$chain\\\]_reg"
+    puts $handle "$chain [expr {$tiles + 1}] scan_out\\\[$chain\\\]_reg"
     utl::info FLW 135 "Scan chain $chain: 2 stage flops around $tiles tile flops"
 }
 close $handle
+
+# A net that bears a port's name but is not that port's net would be read
+# back from the Verilog netlist as the port itself
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        utl::error FLW 138 "Net [$net getName] bears the name of a port that it does not carry"
+    }
+}

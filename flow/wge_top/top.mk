@@ -57,7 +57,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/wge_top/place.tcl flow/wge_top/s
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/wge_top/clock.tcl $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/clock.tcl 2>&1 | tee $(@D)/logs/4_cts.log
 
-$(TOP)/4_eco.odb: $(TOP)/4_cts.odb flow/wge_top/eco.tcl $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/4_eco.odb: $(TOP)/4_cts.odb flow/wge_top/eco.tcl flow/wge_top/clock_report.tcl $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/eco.tcl 2>&1 | tee $(@D)/logs/4_eco.log
 
 $(TOP)/5_route.odb: $(TOP)/4_eco.odb flow/lib/route.tcl $(TOP_SETUP) $(TOP_SDC)
@@ -96,3 +96,67 @@ clean-top:
 	rm -rf $(TOP)
 
 .PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-route top-final top-check clean-top
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS    := $(TOP)/views
+TOP_ABSTRACT := $(TOP)/6_final.odb $(TOP)/6_final.spef flow/wge_top/abstract.tcl constraints/wge_top_func.sdc $(SRAM_LIBS)
+
+# One session per corner, as for the tile
+$(TOP_VIEWS)/wge_top.lef $(TOP_VIEWS)/wge_top_ss.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ss.lib $(SS_LIBS)
+	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
+	TOP_BUILD=$(TOP) STAGE=6_final CORNER=SS $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_ss.log
+
+$(TOP_VIEWS)/wge_top_ff.lib: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ff.lib $(FF_LIBS)
+	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
+	TOP_BUILD=$(TOP) STAGE=6_final CORNER=FF $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_ff.log
+
+$(TOP_VIEWS)/wge_top_tt.lib: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_tt.lib $(TT_LIBS)
+	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
+	TOP_BUILD=$(TOP) STAGE=6_final CORNER=TT $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_tt.log
+
+top-views: $(addprefix $(TOP_VIEWS)/wge_top,.lef _ss.lib _ff.lib _tt.lib)
+
+# Each level's folder holds its layout, views, netlist, parasitics,
+# constraints and pin order, named after the level
+HANDOFF      := build/handoff
+TILE_HANDOFF := $(addprefix $(HANDOFF)/wge_tile/wge_tile,.gds .lef _ss.lib _ff.lib _tt.lib .v .spef _func.sdc _shift.sdc .pins)
+TOP_HANDOFF  := $(addprefix $(HANDOFF)/wge_top/wge_top,.gds .lef _ss.lib _ff.lib _tt.lib .v .spef _func.sdc _shift.sdc .pins)
+
+$(addprefix $(HANDOFF)/wge_tile/wge_tile,.gds .v .spef): $(HANDOFF)/wge_tile/wge_tile.%: $(TILE)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/wge_tile/wge_tile,.lef _ss.lib _ff.lib _tt.lib): $(HANDOFF)/wge_tile/%: $(TILE_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/wge_tile/wge_tile,_func.sdc _shift.sdc): $(HANDOFF)/wge_tile/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wge_tile/wge_tile.pins: $(TILE)/6_final.odb scripts/pin_order.tcl
+	@mkdir -p $(@D) $(TILE)/logs
+	DB=$< OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(TILE)/logs/pin_order.log
+
+$(addprefix $(HANDOFF)/wge_top/wge_top,.gds .v .spef): $(HANDOFF)/wge_top/wge_top.%: $(TOP)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/wge_top/wge_top,.lef _ss.lib _ff.lib _tt.lib): $(HANDOFF)/wge_top/%: $(TOP_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/wge_top/wge_top,_func.sdc _shift.sdc): $(HANDOFF)/wge_top/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wge_top/wge_top.pins: $(TOP)/6_final.odb scripts/pin_order.tcl
+	@mkdir -p $(@D) $(TOP)/logs
+	DB=$< OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(TOP)/logs/pin_order.log
+
+handoff: $(TILE_HANDOFF) $(TOP_HANDOFF)
+
+.PHONY: top-views handoff
