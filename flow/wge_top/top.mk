@@ -63,8 +63,12 @@ $(TOP)/4_eco.odb: $(TOP)/4_cts.odb flow/wge_top/eco.tcl flow/wge_top/clock_repor
 $(TOP)/5_route.odb: $(TOP)/4_eco.odb flow/lib/route.tcl $(TOP_SETUP) $(TOP_SDC)
 	DESIGN=wge_top $(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb flow/lib/finish.tcl $(TOP_SETUP) $(TOP_SDC)
-	DESIGN=wge_top ROUTED_STAGE=5_route $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_final.log
+# Repair on the extracted routed wires, then a new detailed route
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/wge_top/route_eco.tcl $(TOP_SETUP) $(TOP_SDC)
+	$(OPENROAD) flow/wge_top/route_eco.tcl 2>&1 | tee $(@D)/logs/5_eco.log
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco.odb flow/lib/finish.tcl $(TOP_SETUP) $(TOP_SDC)
+	DESIGN=wge_top ROUTED_STAGE=5_eco $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_final.log
 
 # The tiles come from their own GDS. The SRAMs have none in the kit, so
 # their cells stay empty.
@@ -87,6 +91,7 @@ top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-eco:       $(TOP)/4_eco.odb
 top-route:     $(TOP)/5_route.odb
+top-route-eco: $(TOP)/5_eco.odb
 top-final:     $(TOP)/6_final.gds runs/wge_top_route.png
 
 top-check: $(TOP)/3_place.odb
@@ -95,7 +100,7 @@ top-check: $(TOP)/3_place.odb
 clean-top:
 	rm -rf $(TOP)
 
-.PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-route top-final top-check clean-top
+.PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-route top-route-eco top-final top-check clean-top
 
 # ----------------------------------------------------------------------------
 # Hand-off views
