@@ -222,11 +222,11 @@ ci: model-test ci-function ci-tile ci-early
 
 include scripts/checks.mk
 
-PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat
+PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check
 
 # Every level from the committed files to GDS, the command's whole runs, then
 # the project's own checks; a miss stops the target after the runs
-signoff: tile top-final
+signoff: tile top-final handoff
 	$(SIGNOFF) run signoff/wge_tile.toml -j 8 --out build/signoff/wge_tile
 	$(SIGNOFF) run signoff/wge_top.toml -j 8 --out build/signoff/wge_top
 	$(MAKE) -k $(PROJECT_CHECKS)

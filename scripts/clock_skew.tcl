@@ -310,8 +310,8 @@ if {$level eq "top"} {
     }
     puts "$interior reset and data feeds into interior tiles are not held to the edge rule"
 
-    # For information, the top's clk registers and the tiles' registers
-    # together, the latter over the view's whole insertion range
+    # The top's clk registers and the tiles' registers together, the latter
+    # over the view's whole insertion range, are held to the same limit
     if {[llength $tile_pins] && [dict exists $arrivals clk]} {
         set top_times {}
         dict for {pin corners} [dict get $arrivals clk] {
@@ -319,7 +319,14 @@ if {$level eq "top"} {
         }
         set low  [expr {min([tcl::mathfunc::min {*}$top_times], [tcl::mathfunc::min {*}$tile_pins] + $early)}]
         set high [expr {max([tcl::mathfunc::max {*}$top_times], [tcl::mathfunc::max {*}$tile_pins] + $late)}]
-        puts [format "clk over top and tile registers: %.1f to %.1f ps, spread %.1f ps (not judged)" $low $high [expr {$high - $low}]]
+        puts [format "clk over top and tile registers: %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
+        if {$high - $low > $spread_limit} {
+            puts [format "FAIL  clk over top and tile registers: spread %.1f ps above %.0f ps" [expr {$high - $low}] $spread_limit]
+            incr failures
+        }
+    } else {
+        puts "FAIL  no tile clock pin or no top clk arrival to judge the spread across the levels"
+        incr failures
     }
 
     set misses 0
