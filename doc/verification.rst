@@ -151,7 +151,10 @@ Mutant  Change                                              Outcome
 ======  ==================================================  ===========================================
 
 With these tests the draw catches 29 of 30 mutants over all modules, with one
-more proved equivalent, and 19 of 20 in control logic.
+more proved equivalent, and 19 of 20 in control logic. The numbers above are
+those of the draw before the top's scan stage registers and regional reset
+copies were added to the RTL. In the draw of the present RTL the same two
+changes survive as mutants 11 and 104, and the totals are unchanged.
 
 Mutants 10 and 94 let a stream take its last beat while an earlier readout
 still runs. They are caught by the check of the last beat in section 1, which

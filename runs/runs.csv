@@ -22,3 +22,8 @@ wge_top_route,wge_top,3,3_place,27315,83991.3,490.752 x 291.600,0.588,15.4,0.0,-
 wge_top_route,wge_top,3,4_eco,33786,84630.0,490.752 x 291.600,0.592,-17.6,-31.9,9.4,wge_top_route.rst,,
 wge_top_route,wge_top,3,5_1_grt,34147,84662.2,490.752 x 291.600,0.593,-0.2,-0.2,10.0,wge_top_route.rst,0,
 wge_top_route,wge_top,3,6_final,26625,4047.4,490.752 x 291.600,0.593,27.3,0.0,-16.2,wge_top_route.rst,,1
+wge_top_pass3,wge_top,3,3_place,27074,83970.7,490.752 x 291.600,0.588,-47.1,-47.1,-62.8,wge_top_signoff.rst,,
+wge_top_pass3,wge_top,3,4_eco,33354,84593.0,490.752 x 291.600,0.592,-77.8,-91.6,-34.5,wge_top_signoff.rst,,
+wge_top_pass3,wge_top,3,5_1_grt,34094,84652.0,490.752 x 291.600,0.593,-38.1,-55.0,9.7,wge_top_signoff.rst,0,
+wge_top_pass3,wge_top,3,5_route,34094,84652.0,490.752 x 291.600,0.593,35.5,0.0,-13.9,wge_top_signoff.rst,,
+wge_top_pass3,wge_top,3,5_eco,34138,84655.8,490.752 x 291.600,0.593,45.9,0.0,-4.8,wge_top_signoff.rst,,1
