@@ -3,13 +3,11 @@
 # ============================================================================
 
 source flow/wge_top/setup.tcl
-source flow/wge_top/clock_report.tcl
 
 set ::clock_tree_built 1
 open_top_stage 4_cts
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Timing helpers

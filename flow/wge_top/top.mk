@@ -57,7 +57,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/wge_top/place.tcl flow/wge_top/s
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/wge_top/clock.tcl $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/clock.tcl 2>&1 | tee $(@D)/logs/4_cts.log
 
-$(TOP)/4_eco.odb: $(TOP)/4_cts.odb flow/wge_top/eco.tcl flow/wge_top/clock_report.tcl $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/4_eco.odb: $(TOP)/4_cts.odb flow/wge_top/eco.tcl $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/eco.tcl 2>&1 | tee $(@D)/logs/4_eco.log
 
 $(TOP)/5_route.odb: $(TOP)/4_eco.odb flow/lib/route.tcl $(TOP_SETUP) $(TOP_SDC)
