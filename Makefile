@@ -243,15 +243,18 @@ PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt che
 # goes on beside the top's stages (eight threads).
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS  ?= 8
+# Whole runs apply the release bars (no open item, the goals judged) and
+# write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --release --record
 
 signoff-tile: tile
 	@mkdir -p build/signoff
-	status=0; $(SIGNOFF) run signoff/wge_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out build/signoff/wge_tile || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/wge_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_tile || status=$$?; \
 	  echo $$status > build/signoff/wge_tile.status
 
 signoff-top: top-final handoff
 	@mkdir -p build/signoff
-	status=0; $(SIGNOFF) run signoff/wge_top.toml -j $(SIGNOFF_TOP_JOBS) --record --out build/signoff/wge_top || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/wge_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_top || status=$$?; \
 	  echo $$status > build/signoff/wge_top.status
 
 signoff: signoff-tile signoff-top
