@@ -2,7 +2,8 @@
 # flat_timing.tcl  Flat timing of the top with its twelve tiles
 # ============================================================================
 
-# Setup is timed at SS and hold at FF, each corner in a run of its own
+# Setup and hold are timed at each corner, one corner a run (with both
+# loaded, the fast corner would take the slow delays)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$corner ni {SS FF}} {
     puts "flat_timing: FAIL, CORNER must be SS or FF"
@@ -65,27 +66,26 @@ puts [exec cat $out/annotation_$corner.txt]
 # Slack
 # ----------------------------------------------------------------------------
 
-if {$corner eq "SS"} {
-    set check setup
-    set delay max
-} else {
-    set check hold
-    set delay min
+set failed {}
+foreach {check delay} {setup max hold min} {
+    report_checks -path_delay $delay -group_path_count 20 -format end > $out/${check}_${corner}_end.txt
+    report_checks -path_delay $delay -group_path_count 5 -fields {slew capacitance fanout} \
+        > $out/${check}_${corner}_paths.txt
+
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+    set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
+    set label [expr {$preliminary ? "preliminary, no top parasitics, not the final figure" : "final"}]
+    puts [format "flat_timing: %s at %s, worst slack %.1f ps, total negative %.1f ps (%s)" \
+        $check $corner $slack $tns $label]
+    puts "flat_timing: top $top_netlist, tiles $tile_netlist, paths in $out/${check}_${corner}_paths.txt"
+
+    if {$slack < 0} {
+        puts [exec head -40 $out/${check}_${corner}_end.txt]
+        lappend failed $check
+    }
 }
-
-report_checks -path_delay $delay -group_path_count 20 -format end > $out/${check}_end.txt
-report_checks -path_delay $delay -group_path_count 5 -fields {slew capacitance fanout} > $out/${check}_paths.txt
-
-set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
-set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
-set label [expr {$preliminary ? "preliminary, no top parasitics, not the final figure" : "final"}]
-puts [format "flat_timing: %s at %s, worst slack %.1f ps, total negative %.1f ps (%s)" \
-    $check $corner $slack $tns $label]
-puts "flat_timing: top $top_netlist, tiles $tile_netlist, paths in $out/${check}_paths.txt"
-
-if {$slack < 0} {
-    puts [exec head -40 $out/${check}_end.txt]
-    puts "flat_timing: FAIL, negative $check slack at $corner"
+if {[llength $failed]} {
+    puts "flat_timing: FAIL, negative [join $failed { and }] slack at $corner"
     exit 1
 }
-puts "flat_timing: PASS, $check at $corner"
+puts "flat_timing: PASS, setup and hold at $corner"
