@@ -236,16 +236,17 @@ PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt che
                   check-view-insertion check-model-compare check-abstract
 
 # Every level from the committed files to GDS, the command's whole runs with
-# their figures recorded in runs/signoff.csv, then the project's own checks.
+# their figures compared with runs/signoff.csv, then the project's own checks.
 # A verdict other than SIGNOFF PASS, or a missed check, fails the target once
 # every run and check has been made; each run's exit status is kept in
 # build/signoff/<level>.status. Under make -j2 the tile's run (four cores)
 # goes on beside the top's stages (eight threads).
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS  ?= 8
-# Whole runs apply the release bars (no open item, the goals judged) and
-# write their figures to runs/signoff.csv
-SIGNOFF_FLAGS ?= --release --record
+# Whole runs apply the release bars: no open item, the goals judged, and the
+# figures compared with runs/signoff.csv, which a run with --record alone
+# writes (the command refuses --record beside --release)
+SIGNOFF_FLAGS ?= --release
 
 signoff-tile: tile
 	@mkdir -p build/signoff

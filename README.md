@@ -103,7 +103,7 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 | `make tile` | tile to GDS, LEF and timing views |
 | `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the repair round on the routed database, fill and extraction |
 | `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
-| `make -j2 signoff` | every level from the committed files, the command's whole runs with `--release --record`, and the project checks; it fails at the end if any run or check missed |
+| `make -j2 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks; it fails at the end if any run or check missed |
 | `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-view-insertion check-model-compare check-abstract` | the project's own checks |
 
 Build output goes to `build/`, which can be a link to a scratch folder. The
