@@ -15,20 +15,27 @@ core clock ``clk`` runs at 900 MHz and the register ring at 100 MHz on
 ``ring_clk``. Ports and behaviour are given in the interface specification,
 and structure and budgets in the design specification.
 
-Every layout figure below comes from the clean build of release 1.0
-(``make signoff``, record "Clean build: make signoff"), unless its row names
-another run. The runs are listed in the following table.
+Every layout figure below comes from the clean build (``make signoff``,
+record "Clean build: make signoff"), unless its row names another run. The
+release build of release 1.0 (record "Release build: make signoff") ran
+``make signoff`` again from a clean checkout, and its routed netlists, DEFs
+and extracted parasitics equal those of the clean build with its finish
+stage run again, byte for byte but for the SPEF date line; every figure
+read from both is equal. The runs are listed in the following table.
 
 =================  ====================================================  ======================================
 Run                Contents                                              Record
 =================  ====================================================  ======================================
-tile run           whole sign-off run of the tile in the clean build,    Clean build: make signoff; tile
-                   ``SIGNOFF PASS``, and its release run                 verdict lines
+release build      ``make signoff`` from a clean checkout: both levels   Release build: make signoff; tile and
+                   to GDS, the hand-off, the whole runs with             top release verdict lines
+                   ``--release`` (``SIGNOFF PASS`` at both levels) and
+                   the project checks
+tile run           whole sign-off run of the tile, ``SIGNOFF PASS``,     Release build: make signoff; tile
+                   with ``--release`` in the release build               release verdict lines
 clean top          the top of the clean build (RTL cbb824d, flow         Clean build: make signoff
                    5a36da0), its flow reports and the project checks
                    on it
-third pass         third routed top and its whole sign-off run, the      wge_top third pass and whole sign-off
-                   last whole run of the top on record
+third pass         third routed top and its whole sign-off run           wge_top third pass and whole sign-off
 =================  ====================================================  ======================================
 
 2 Outline and abstract
@@ -87,7 +94,7 @@ Pins                                              Edge   Layer  Position (um)   
 ``grad_tvalid``, ``grad_tready``, ``grad_tlast``  north  M5     x 127.692 to 128.076  2660 to 2668
 ``grad_tdata`` (192)                              north  M5     x 165.084 to 408.684  3439 to 8514
 ``rd_*`` (67)                                     east   M4     y 134.076 to 146.748  2793 to 3057
-``ring_*`` (94)                                  south  M5     x 33.660 to 52.716    701 to 1098
+``ring_*`` (94)                                   south  M5     x 33.660 to 52.716    701 to 1098
 ``rst_n``, chain 15                               south  M5     x 91.836 to 92.604    1913 to 1929
 chain 12                                          south  M5     x 110.364 to 110.556  2299 to 2303
 ``scan_in[11:0]``                                 south  M5     x 168.540 to 170.652  3511 to 3555
@@ -320,7 +327,7 @@ so each figure that includes them is an estimate.
 ====================================  ==========  ====================================
 Figure                                Power (mW)  Run
 ====================================  ==========  ====================================
-one tile                              12.64       tile run (clean build)
+one tile                              12.64       tile run              
 standard cells of the top             13.38       clean top, whole run's power check
 five SRAMs, Liberty (estimate)        12.77       clean top, whole run's power check
 top with its tiles                    190.0       third pass
@@ -379,20 +386,18 @@ view limits of section 9 hold as well.
 Item                State
 ==================  ======================================================================
 flat_timing         setup -20.0 ps at SS on the first link of scan chain 13 in mode
-                    ``func`` (``scan_in[13]`` to ``grad_last_c3[0]_reg/SI``); hold +4.0
-                    ps at FF passes
+                    ``func`` (``scan_in[13]`` to ``grad_last_c3[0]_reg/SI``); hold passes
+                    at FF (+4.0 ps) and SS (+11.8 ps), setup at FF (+171.9 ps)
 skew_levels         110.4 ps at SS over the top's and tiles' ``clk`` registers against
                     100 ps (63.4 ps at FF); the top's registers alone 82.3 ps
 edge_skew           78.2 ps at SS at the edge pairs (266 of 403 over 30 ps), 29.9 ps
                     at FF; the tile's port budgets assume 70 ps
 model_compare       the top's models miss the 5 ps tolerance at the outputs' hold and
                     the reset bound (section 9)
-make_signoff        ``make signoff`` has not run to its end in one piece
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW, where section
                     7.3 of the specification takes 3 mW in all (estimate)
 scan capture        no capture mode, and ``scan_en`` is not timed
-not run             power at SS and FF, shift power, dynamic drop, current density,
-                    flat hold at SS
+not run             power at SS and FF, shift power, dynamic drop, current density
 ==================  ======================================================================
 
 The flow's own grid analysis of the clean build, with the timer's default

@@ -162,12 +162,12 @@ channels.
 The five SRAMs are listed in the following table. Each sits behind a wrapper
 module.
 
-=============================  ===================  ============  ========================================
-Instance                       Macro                Size (um)     Contents
-=============================  ===================  ============  ========================================
+==============================  ===================  ============  ========================================
+Instance                        Macro                Size (um)     Contents
+==============================  ===================  ============  ========================================
 ``u_linebuf0``, ``u_linebuf1``  ``fakeram7_256x32``  8.36 x 42.0   rows y and y-1, two pixels a word
-``u_store0`` to ``u_store2``   ``fakeram_256x64``   16.72 x 42.0  kernel row ky, address c * 18 + w
-=============================  ===================  ============  ========================================
+``u_store0`` to ``u_store2``    ``fakeram_256x64``   16.72 x 42.0  kernel row ky, address c * 18 + w
+==============================  ===================  ============  ========================================
 
 The macros have typical timing only, so they are derated by 10%, and every
 figure that depends on them is an estimate. The kit's simulation models OR
@@ -307,8 +307,8 @@ output pin at every corner (output ``-min`` of -20 ps). With the neighbour
 skew of 70 ps the data can reach the receiving tile's input 50 ps before its
 mean clock edge (input ``-min`` of -50 ps), so the receiving tile's flow adds
 the hold delay on its inputs. Flat timing across the hierarchy checks both at
-SS and FF. Flat timing of the clean build passes hold at FF (+4.0 ps); flat
-hold at SS is not run.
+SS and FF. Flat timing of the release build passes hold at FF (+4.0 ps) and
+at SS (+11.8 ps).
 
 8.2 Skew
 --------

@@ -262,3 +262,11 @@ windows. Check lines: ``runs/wge_top_signoff.txt``; those of the clean build's
 first run: ``runs/wge_top_clean_signoff.txt``. The project checks of section 4
 were run on the clean build, whose netlist and SPEF the finish leaves equal,
 and were not run again on the copy.
+
+9 Later: the release build
+--------------------------
+
+``make signoff`` was run again from a clean checkout of commit 21e935e, and
+ran to its end (record "Release build: make signoff"). Its databases equal
+those of section 7 byte for byte but for the SPEF date line, and its whole
+runs with ``--release`` give ``SIGNOFF PASS`` at both levels.

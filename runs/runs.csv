@@ -44,3 +44,14 @@ clean_build,wge_top,3,5_1_grt,33804,82691.7,490.752 x 285.120,0.592,-92.9,-129.8
 clean_build,wge_top,3,5_route,33804,82691.7,490.752 x 285.120,0.592,10.9,0.0,-33.1,make_signoff.rst,,
 clean_build,wge_top,3,5_eco,34715,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1,make_signoff.rst,,
 clean_build,wge_top,3,6_final,34698,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1,make_signoff.rst,,0
+release_build,wge_tile,3,3_place,26490,3536.6,73.008 x 86.400,0.564,16.8,0.0,-49.6,release_build.rst,,
+release_build,wge_tile,3,4_eco,28661,3777.8,73.008 x 86.400,0.603,21.2,0.0,9.9,release_build.rst,,
+release_build,wge_tile,3,5_1_grt,28703,3781.0,73.008 x 86.400,0.603,0.8,0.0,10.0,release_build.rst,,
+release_build,wge_tile,3,6_final,28703,3781.0,73.008 x 86.400,0.603,27.4,0.0,7.9,release_build.rst,,0
+release_build,wge_top,3,3_place,26777,82002.3,490.752 x 285.120,0.587,-33.5,-33.5,-48.6,release_build.rst,,
+release_build,wge_top,3,4_cts,33440,82658.5,490.752 x 285.120,0.592,-68.2,-187.4,9.4,release_build.rst,,
+release_build,wge_top,3,4_eco,33442,82658.9,490.752 x 285.120,0.592,-62.7,-164.7,-10.0,release_build.rst,,
+release_build,wge_top,3,5_1_grt,33804,82691.7,490.752 x 285.120,0.592,-92.9,-129.8,9.8,release_build.rst,,
+release_build,wge_top,3,5_route,33804,82691.7,490.752 x 285.120,0.592,10.9,0.0,-33.1,release_build.rst,,
+release_build,wge_top,3,5_eco,34715,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1,release_build.rst,,
+release_build,wge_top,3,6_final,34698,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1,release_build.rst,,0

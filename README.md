@@ -13,29 +13,27 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 ## Status: release 1.0
 
 Release 1.0 is the commit that carries this README section; its figures come
-from the clean build `make signoff` described in `runs/make_signoff.rst`
-(started from an empty `build/` at commit 6f195ae, restarted from the top's
-clock tree stage at commit 5a36da0). The design is **not signed off**.
+from the release build described in `runs/release_build.rst`: `make -j2
+signoff` in a clean clone of commit 21e935e, started with `build/` empty and
+run to its end in one session (restarted once, at the top's clock tree stage,
+after a fix of the target's own options). The design is **not signed off**:
+the sign-off command passes at both levels, and project checks miss.
 
-- **Tile: signed off.** The whole run `signoff run signoff/wge_tile.toml`
-  gives `SIGNOFF PASS` at the locked outline of 73.008 x 86.4 um, and so does
-  `signoff run signoff/wge_tile.toml --release` (verdict lines in
-  `runs/wge_tile_signoff.txt` and `runs/wge_tile_release.txt`).
-- **Top: sign-off command passes.** The clean build routes the top to GDS
-  with no routing violation. Its first whole run failed grid and ir: the 36
-  supply pins of the 18 `scan_en` buffers were on no net, because
-  `global_connect` skips cells marked do-not-touch. The finish stage now
-  connects and checks them (commit 393d3ca); with the top finished again,
-  the whole run `signoff run signoff/wge_top.toml` gives `SIGNOFF PASS
-  wge_top: 29 passed`, setup +11.2 ps at SS and hold +6.1 ps at FF
-  (`runs/wge_top_signoff.txt`). The design as a whole is still not signed
-  off, because project checks miss (next item).
+- **Tile: signed off.** The target's whole run `signoff run
+  signoff/wge_tile.toml --release` gives `SIGNOFF PASS wge_tile: 28 passed`
+  at the locked outline of 73.008 x 86.4 um, its figures equal to the record
+  (`runs/wge_tile_release.txt`).
+- **Top: sign-off command passes.** The target's whole run `signoff run
+  signoff/wge_top.toml --release` gives `SIGNOFF PASS wge_top: 30 passed`:
+  setup +11.2 ps at SS, hold +6.1 ps at FF, the die and goals met, DRC clean
+  on the drawn windows (`runs/wge_top_release.txt`).
 - **Project checks:** flat setup timing misses by 20.0 ps at SS on the first
-  link of scan chain 13, skew across both levels reads 110.4 ps at SS
-  against 100 ps, the edge pairs 78.2 ps at SS against 30 ps, and the top's
-  timing models miss the model comparison's 5 ps tolerance. Scan shift,
-  four-state, SLVT share, the floorplan checks, view insertion and the
-  abstract pass.
+  link of scan chain 13 (flat hold passes at SS and FF), skew across both
+  levels reads 110.4 ps at SS against 100 ps, the edge pairs 78.2 ps at SS
+  against 30 ps, and the top's timing models miss the model comparison's
+  5 ps tolerance. Scan shift, four-state, SLVT share, the floorplan checks,
+  view insertion and the abstract pass. `make signoff` therefore ends with
+  exit status 2 from its checks.
 
 Every item still open stands in `signoff/pending` with its best figure and
 cause, and in the table below. The RTL is frozen as of commit cbb824d; an RTL
@@ -44,16 +42,17 @@ commit message.
 
 ## Targets and results
 
-Figures are from the clean build (`runs/make_signoff.rst`) unless the run
-column names another. Tile sign-off figures are in `runs/signoff.csv`. SRAM
+Figures are from the release build (`runs/release_build.rst`), whose
+databases equal those of the earlier clean build byte for byte, unless the
+run column names another. Tile sign-off figures are in `runs/signoff.csv`. SRAM
 paths and power rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (27 with `--release`) | clean build, tile whole run and release run |
-| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (the clean build's first run failed grid and ir, `runs/wge_top_clean_signoff.txt`) | top whole run after the finish stage's supply connection (`runs/wge_top_signoff.txt`) |
-| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps | tile +29.4 ps, top +11.2 ps, flat -20.0 ps | whole runs, `make check-flat` (flat missed) |
-| Hold at every corner | slack >= 0 | tile +7.9 ps, top +6.1 ps at FF, flat +4.0 ps at FF | same |
+| Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run (`runs/wge_tile_release.txt`) |
+| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` (the earlier clean build's first run failed grid and ir, `runs/wge_top_clean_signoff.txt`) | top whole run (`runs/wge_top_release.txt`) |
+| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps | tile +29.4 ps, top +11.2 ps, flat -20.0 ps (flat at FF +171.9 ps) | whole runs, `make check-flat` (flat missed) |
+| Hold at every corner | slack >= 0 | tile +7.9 ps, top +6.1 ps at FF (+11.8 ps at SS), flat +4.0 ps at FF and +11.8 ps at SS | same |
 | Clock skew across tiles and top | 100 ps | 110.4 ps at SS, 63.4 ps at FF (top alone 82.3 ps, one tile 61.6 ps) | `make check-skew` (missed) |
 | Skew at the top's edge pairs (review finding R10) | 30 ps | 78.2 ps at SS (266 of 403 pairs over), 29.9 ps at FF | `make check-skew` (missed at SS) |
 | Scan shift through every chain, top | shift out after the chain length | pass: 16 chains (12 of 3,486, 3 of 1,882, one of 132), 3,558 shift cycles | `make check-scan-top` |
@@ -65,8 +64,8 @@ paths and power rest on the SRAMs' typical-only views and are estimates.
 | Tile setup at SS / hold | slack >= 0 at 1111 ps | +29.4 ps / +7.9 ps | tile whole run |
 | Power at TT, workload | none | tile 12.64 mW; top with its tiles 192.9 mW (estimate: SRAM views typical only) | whole runs |
 | Port skew / clock slew at the top | 55.6 ps / 60 ps | 47.8 ps / 41.1 ps | top whole run |
-| Tile size | 52,000 cells | 28,703 placed cells without fill (956 of them taps) | clean build, tile `6_final` |
-| Top size (own cells) | 30,000 | 18,872 at synthesis | clean build, top synthesis |
+| Tile size | 52,000 cells | 28,703 placed cells without fill (956 of them taps) | tile `6_final` |
+| Top size (own cells) | 30,000 | 18,872 at synthesis; 34,698 placed without fill; with the twelve tiles 379,134 placed, against the requirements' 327,000 | top synthesis and `6_final` |
 | Tile height / width | about 1.2 | 86.4 / 73.008 = 1.18 | specification, section 7.1 |
 | Pass time, 56 x 56 | 3,291 cycles | 3,281 cycles | bench `+test=workload` |
 | Coverage | 90% lines and branches | pass | `signoff --only coverage` (in CI) |
@@ -78,11 +77,6 @@ paths and power rest on the SRAMs' typical-only views and are estimates.
 
 Each open item stands in `signoff/pending`. Besides those rows:
 
-- `make signoff` has not yet run to its end in one piece: the clean build
-  stopped once in the top's detailed routing (a routing rule, fixed in
-  commit 5a36da0) and was restarted by stage, its target was stopped once
-  by mistake, and the top's finish was run again on a copy of the build
-  (see `runs/make_signoff.rst`).
 - The top's timing models are written by `write_timing_model`, whose limits
   (one clock-to-output per arc, no reset recovery groups) make the model
   comparison `make check-model-compare` miss; see `doc/integration.rst`,
@@ -131,18 +125,18 @@ resets, scan, power, the limits of the views and every open item.
 
 ## Release 1.0
 
-- Commit: the commit that adds this section. The figures come from
-  databases built by the flow of commit 5a36da0. Two later commits change
-  build inputs: the pin order's columns (commit ff5380d) and the finish
-  stage's supply connection (commit 393d3ca), so `make` at the release
-  commit finishes both levels again and writes their views and hand-off
-  anew; that rebuild is not on record yet.
-- `make -j2 signoff` builds both levels to GDS and runs the sign-off and the
-  project checks; `make handoff` writes the hand-off.
-- Release runs: `signoff run signoff/wge_tile.toml --release` gives
-  `SIGNOFF PASS`. The top's release run was not made in this session; its
-  whole run gives `SIGNOFF PASS`, and the project checks listed above stay
-  open.
+- Commit: the commit that carries this section. Its databases, views and
+  figures come from `make -j2 signoff` in a clean clone of commit 21e935e
+  (`runs/release_build.rst`); the commits after it change only records
+  and documents, none of them a build input, so `make` at the
+  release commit builds the same results.
+- `make -j2 signoff` builds both levels to GDS, writes the hand-off, runs the
+  sign-off command on each level with `--release` and then the project
+  checks; `make handoff` writes the hand-off alone.
+- Release runs: `SIGNOFF PASS wge_tile: 28 passed` and `SIGNOFF PASS wge_top:
+  30 passed`, each with its figures equal to `runs/signoff.csv`
+  (`runs/wge_tile_release.txt`, `runs/wge_top_release.txt`). The project
+  checks listed above stay open, so the design is not signed off.
 
 ## Repository
 
