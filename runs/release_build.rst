@@ -159,3 +159,13 @@ rebuilt the committed flow to show that ``make signoff`` runs to its end
 from a clean checkout and to give the release runs. The row that said that
 ``make signoff`` had not run to its end in one piece leaves the list; the
 restart of section 1 is the one stop of the target.
+
+A query of the release build's ``3_place.odb`` after the run found the cause
+of the flat setup miss's long first link. Both pins of chain 13 lie at x 287
+um on the south edge, below the middle of the tile array, and the nearest
+flops of the chain's band lie 216 um away, at the south end of the east
+strip. The stitch grows each chain from both pins by the nearest flop; the
+tail's pin lies 0.19 um nearer to those flops, so the tail took them and the
+head took a flop of the north strip, 362 um away across the array. Letting
+the head take the nearest flop too would run both end links along the south
+edge into the east strip; that change was not made or tried in this build.
