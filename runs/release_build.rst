@@ -169,3 +169,31 @@ tail's pin lies 0.19 um nearer to those flops, so the tail took them and the
 head took a flop of the north strip, 362 um away across the array. Letting
 the head take the nearest flop too would run both end links along the south
 edge into the east strip; that change was not made or tried in this build.
+
+6 After the release: the ends of chain 13 at placement
+------------------------------------------------------
+
+Two changes of the top's stitch were placed on the release build's
+``2_floorplan.odb`` in a scratch folder, each with the top's placement stage
+(eight threads), and judged by its own placement report (ideal clocks,
+placement parasitics). Rows ``stitch_head_first`` and ``stitch_both_ends`` of
+the run table.
+
+=====================  ==========================  ===========  ====================================
+Stitch                 Chain 13 ends               Setup (ps)   Worst path
+=====================  ==========================  ===========  ====================================
+release build          head: north strip           -33.5        ``scan_in[13]`` to
+                                                                ``grad_last_c3[0]_reg/SI``
+head takes first       tail: north strip           -77.3        ``grad_last_c3[0]_reg`` to
+                                                                ``scan_out[13]``
+each end takes first   both: east strip, south     +4.5         inside the fold; no chain-13
+                                                                endpoint among the 20 worst of
+                                                                ``clk`` (the 20th at +52.4 ps)
+=====================  ==========================  ===========  ====================================
+
+With only the head taking first, its walk took every flop near the pins and
+left the tail a flop across the array. The third change, in which each end
+first takes the flop nearest to its own pin, is in the flow after release
+1.0; its chains were built twice, from the scratch change and from the
+committed script, and are equal. It has not been routed, signed off or
+timed flat.

@@ -55,3 +55,5 @@ release_build,wge_top,3,5_1_grt,33804,82691.7,490.752 x 285.120,0.592,-92.9,-129
 release_build,wge_top,3,5_route,33804,82691.7,490.752 x 285.120,0.592,10.9,0.0,-33.1,release_build.rst,,
 release_build,wge_top,3,5_eco,34715,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1,release_build.rst,,
 release_build,wge_top,3,6_final,34698,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1,release_build.rst,,0
+stitch_head_first,wge_top,3,3_place,26774,82002.1,490.752 x 285.120,0.587,-77.3,-77.3,-48.6,release_build.rst,,
+stitch_both_ends,wge_top,3,3_place,26778,82001.8,490.752 x 285.120,0.587,4.5,0.0,-48.6,release_build.rst,,

@@ -126,6 +126,23 @@ proc located {flops} {
     return [lsort -integer -index 1 $entries]
 }
 
+# The index of the entry nearest to a point
+proc nearest_flop {entries x y} {
+    set best    -1
+    set nearest 0
+    set index   0
+    foreach entry $entries {
+        lassign $entry flop flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best < 0 || $distance < $nearest} {
+            set best    $index
+            set nearest $distance
+        }
+        incr index
+    }
+    return $best
+}
+
 set core_flops [located $core_flops]
 set ring_flops [located $ring_flops]
 set total [llength $core_flops]
@@ -151,12 +168,25 @@ dict for {chain flops} $members {
 
     # The chain grows from both of its pins, each step taking the flop
     # nearest to either end, so that both ends stay close to their pins and
-    # only the last link is long
+    # only the last link is long. Each end first takes the flop nearest to
+    # its own pin: where both pins lie far from the band's flops (chain 13,
+    # below the tile array), the end that took the first flop would
+    # otherwise walk through all the flops near the pins, and the other end
+    # would be left a flop across the array.
     lassign [pin_centre [$block findBTerm scan_in\[$chain\]]]  head_x head_y
     lassign [pin_centre [$block findBTerm scan_out\[$chain\]]] tail_x tail_y
-    set front {}
-    set back  {}
     set left  $flops
+    set index [nearest_flop $left $head_x $head_y]
+    lassign [lindex $left $index] flop head_x head_y
+    set front [list $flop]
+    set left  [lreplace $left $index $index]
+    set back  {}
+    if {[llength $left] > 0} {
+        set index [nearest_flop $left $tail_x $tail_y]
+        lassign [lindex $left $index] flop tail_x tail_y
+        lappend back $flop
+        set left [lreplace $left $index $index]
+    }
     while {[llength $left] > 0} {
         set head_best -1
         set tail_best -1

@@ -12,8 +12,8 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ## Status: release 1.0
 
-Release 1.0 is the commit that carries this README section; its figures come
-from the release build described in `runs/release_build.rst`: `make -j2
+Release 1.0 is commit bec3e16 (tag `v1.0`); its figures come from the
+release build described in `runs/release_build.rst`: `make -j2
 signoff` in a clean clone of commit 21e935e, started with `build/` empty and
 run to its end in one session (restarted once, at the top's clock tree stage,
 after a fix of the target's own options). The design is **not signed off**:
@@ -125,11 +125,15 @@ resets, scan, power, the limits of the views and every open item.
 
 ## Release 1.0
 
-- Commit: the commit that carries this section. Its databases, views and
-  figures come from `make -j2 signoff` in a clean clone of commit 21e935e
-  (`runs/release_build.rst`); the commits after it change only records
-  and documents, none of them a build input, so `make` at the
-  release commit builds the same results.
+- Commit: bec3e16, tag `v1.0`. Its databases, views and figures come from
+  `make -j2 signoff` in a clean clone of commit 21e935e
+  (`runs/release_build.rst`); the commits between the two change only
+  records and documents, none of them a build input.
+- After the release, the top's scan stitching changed (each chain's two ends
+  first take the flops nearest to their pins, for the flat setup miss on
+  chain 13; `signoff/pending`, row `flat_timing`). `make` at a later commit
+  therefore builds the top again from placement; that build was judged at
+  placement only and is not on record through routing or sign-off.
 - `make -j2 signoff` builds both levels to GDS, writes the hand-off, runs the
   sign-off command on each level with `--release` and then the project
   checks; `make handoff` writes the hand-off alone.
