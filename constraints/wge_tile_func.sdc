@@ -41,10 +41,21 @@ set outside [at_mean_arrival clk]
 set hop_inputs  [get_ports {act_w_* grad_n_* sum_w_* rst_n scan_in*}]
 set hop_outputs [get_ports {act_e_* grad_s_* sum_e_* scan_out*}]
 
+# Neighbour skew by corner (specification, section 8.1): 90 ps at SS and TT
+# over the 78.2 ps that the release build's edge pairs measure at SS (TT is
+# not measured and takes the SS figure), 70 ps at FF over the 29.9 ps
+# measured there. A session without a corner, the flow's, which times slow
+# and fast together and repairs hold at fast, takes the FF figure; its input
+# hold paths at the slow corner keep 68 ps or more of slack under either
+# (release build's tile, timed from its inputs at SS).
+set hop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "FF"}]
+set neighbour_skew [dict get {SS 90 TT 90 FF 70} $hop_corner]
+
 # The scan ports and the synchronous reset cross the same channels as data
 # and carry the same budgets
 set_input_delay  {*}$outside -max 676 $hop_inputs
-# A neighbour skew of 70 ps, as timed flat, lets the data in 50 ps early
-set_input_delay  {*}$outside -min -50 $hop_inputs
+# The launching tile holds its output 20 ps after its clock, so the data can
+# arrive the neighbour skew less 20 ps before the receiving tile's edge
+set_input_delay  {*}$outside -min [expr {20 - $neighbour_skew}] $hop_inputs
 set_output_delay {*}$outside -max 676 $hop_outputs
 set_output_delay {*}$outside -min -20 $hop_outputs

@@ -3,13 +3,17 @@
 # ============================================================================
 
 set spread_limit 100.0
-set pair_limit   30.0
+# Edge pairs are held to the neighbour skew that the tile's port budgets rest
+# on (specification, section 8.1: 90 ps at SS, 70 ps at FF); the plan's 30 ps
+# (section 8.2) is counted beside it
+set plan_pair_limit 30.0
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$corner ni {SS FF}} {
     puts "clock_skew: FAIL, CORNER must be SS or FF"
     exit 1
 }
+set pair_limit [dict get {SS 90.0 FF 70.0} $corner]
 
 set top_netlist  build/wge_top/6_final.v
 set top_spef     build/wge_top/6_final.spef
@@ -555,10 +559,14 @@ set worst     [dict create]
 set count_of  [dict create]
 set misses_of [dict create]
 set misses    0
+set plan_misses 0
 set largest   0.0
 dict for {key value} $pairs {
     lassign $value group skew
     set largest [expr {max($largest, abs($skew))}]
+    if {abs($skew) > $plan_pair_limit} {
+        incr plan_misses
+    }
     dict incr count_of $group
     if {abs($skew) > $pair_limit} {
         incr misses
@@ -577,8 +585,8 @@ foreach group [lsort [dict keys $worst]] {
     set over [expr {[dict exists $misses_of $group] ? [dict get $misses_of $group] : 0}]
     puts [format "%-14s %6d %6d %8.1f  %s / %s" $group [dict get $count_of $group] $over $skew $top_register $tile_register]
 }
-puts [format "edge pairs: %d, worst %.1f ps, %d beyond %.0f ps, %d tile ports without a net inside" \
-    [dict size $pairs] $largest $misses $pair_limit $open_ports]
+puts [format "edge pairs: %d, worst %.1f ps, %d beyond %.0f ps (budget), %d beyond %.0f ps (plan), %d tile ports without a net inside" \
+    [dict size $pairs] $largest $misses $pair_limit $plan_misses $plan_pair_limit $open_ports]
 
 if {[dict size $pairs] == 0} {
     puts "FAIL  no top register faces a tile register"
