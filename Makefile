@@ -239,8 +239,9 @@ PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt che
 # their figures compared with runs/signoff.csv, then the project's own checks.
 # A verdict other than SIGNOFF PASS, or a missed check, fails the target once
 # every run and check has been made; each run's exit status is kept in
-# build/signoff/<level>.status. Under make -j2 the tile's run (four cores)
-# goes on beside the top's stages (eight threads).
+# build/signoff/<level>.status. Under make -j3 the tile's run (four cores)
+# goes on beside the top's stages (eight threads), and the checks beside the
+# top's run.
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS  ?= 8
 # Whole runs apply the release bars: no open item, the goals judged, and the
@@ -258,10 +259,15 @@ signoff-top: top-final handoff
 	status=0; $(SIGNOFF) run signoff/wge_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_top || status=$$?; \
 	  echo $$status > build/signoff/wge_top.status
 
-signoff: signoff-tile signoff-top
+# The project's checks read the finished databases and views, not the
+# command's output, so under make -j3 they run beside the whole runs
+signoff-checks: tile top-final handoff
+	@mkdir -p build/signoff
 	status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=$$?; echo $$status > build/signoff/checks.status
+
+signoff: signoff-tile signoff-top signoff-checks
 	@for part in wge_tile wge_top checks; do \
 	  echo "$$part: exit status $$(cat build/signoff/$$part.status)"; done
 	@! grep -qv '^0$$' build/signoff/wge_tile.status build/signoff/wge_top.status build/signoff/checks.status
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks

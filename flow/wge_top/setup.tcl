@@ -86,9 +86,20 @@ proc read_macro_liberty {} {
     }
 }
 
-# The kit gives M8 and M9 no resistance, which stops the drop analysis
+# The kit gives M8 and M9 no resistance, which stops the drop analysis.
+#
+# Clock wires are estimated with M7's figures rather than the kit setting's
+# M5. The top's clock routes run on M4 to M7, mostly high and long, and on the
+# release build's routed top (6_final, SS) the M5 estimate came out slower
+# than the extracted arrivals by region: north strip +87.7 ps, west +82.2,
+# feed +72.0, east +53.7, south +31.3, tile clk pins +17 to +93. With M7's
+# figures the same comparison read +1.8 to +25.7 ps by region and +1 to +50
+# at the tile pins (per-register spread of the error 17.3 -> 8.9 ps), so the
+# tree builder and the trim on estimated wires balance to figures nearer the
+# routed ones.
 proc apply_top_settings {} {
     apply_kit_settings
+    set_wire_rc -clock -layer M7
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
