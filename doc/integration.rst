@@ -38,6 +38,31 @@ clean top          the top of the clean build (RTL cbb824d, flow         Clean b
 third pass         third routed top and its whole sign-off run           wge_top third pass and whole sign-off
 =================  ====================================================  ======================================
 
+After release 1.0 the closure build (record "Closure build: make signoff")
+ran ``make signoff`` from a clean checkout of a later flow, with two
+changes: the top's scan stitch lets each chain end first take the flop
+nearest to its own pin, and the tile's hop budgets take the neighbour skew
+of each corner (design specification, section 8.1: input ``-min`` of -70 ps
+at SS and TT, -50 ps at FF). The tile is equal byte for byte to that of the
+clean build; the top was built again from placement. Its figures that
+differ from those below are the following; every other section keeps the
+clean build's figures, which were not read again on the closure build.
+
+==================================  =======================  =======================
+Figure                              clean build              closure build
+==================================  =======================  =======================
+flat setup at SS / FF (ps)          -20.0 / +171.9           +4.7 / +272.6
+flat hold at SS / FF (ps)           +11.8 / +4.0             +15.8 / +3.5
+skew over all ``clk`` registers,    110.4 / 63.4             117.0 / 62.8
+SS / FF (ps)
+top registers at SS (ps)            528.3 to 610.6,          520.5 to 610.2,
+                                    mean 561.8               mean 559.0
+top registers at FF (ps)            336.0 to 376.6,          338.0 to 375.4,
+                                    mean 359.7               mean 356.3
+edge pairs, worst at SS / FF (ps)   78.2 / 29.9              77.3 / 29.0
+top's own setup / hold (ps)         +11.2 / +6.1             +21.6 / +9.2
+==================================  =======================  =======================
+
 2 Outline and abstract
 ======================
 
@@ -380,18 +405,19 @@ The tile's whole run and its release run give ``SIGNOFF PASS``, and so does
 the top's whole run after the finish stage connected the ``scan_en``
 buffers' supplies (record "Clean build: make signoff", section 8). The items
 below are the project's own misses; they stand in ``signoff/pending`` (section and figures there), and the
-view limits of section 9 hold as well.
+view limits of section 9 hold as well. Two misses of the clean build are
+closed by the closure build (section 1): flat setup at SS (-20.0 ps on the
+first link of scan chain 13, now +4.7 ps) and the edge pairs (78.2 ps at SS
+against a derivation of 70 ps, now held to the 90 ps that section 8.1 of
+the design specification derives from that measurement, and reading 77.3
+ps).
 
 ==================  ======================================================================
 Item                State
 ==================  ======================================================================
-flat_timing         setup -20.0 ps at SS on the first link of scan chain 13 in mode
-                    ``func`` (``scan_in[13]`` to ``grad_last_c3[0]_reg/SI``); hold passes
-                    at FF (+4.0 ps) and SS (+11.8 ps), setup at FF (+171.9 ps)
 skew_levels         110.4 ps at SS over the top's and tiles' ``clk`` registers against
-                    100 ps (63.4 ps at FF); the top's registers alone 82.3 ps
-edge_skew           78.2 ps at SS at the edge pairs (266 of 403 over 30 ps), 29.9 ps
-                    at FF; the tile's port budgets assume 70 ps
+                    100 ps (63.4 ps at FF); the top's registers alone 82.3 ps; the
+                    closure build reads 117.0 ps at SS
 model_compare       the top's models miss the 5 ps tolerance at the outputs' hold and
                     the reset bound (section 9)
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW, where section

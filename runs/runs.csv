@@ -57,3 +57,17 @@ release_build,wge_top,3,5_eco,34715,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1
 release_build,wge_top,3,6_final,34698,82758.0,490.752 x 285.120,0.593,15.6,0.0,6.1,release_build.rst,,0
 stitch_head_first,wge_top,3,3_place,26774,82002.1,490.752 x 285.120,0.587,-77.3,-77.3,-48.6,release_build.rst,,
 stitch_both_ends,wge_top,3,3_place,26778,82001.8,490.752 x 285.120,0.587,4.5,0.0,-48.6,release_build.rst,,
+closure_build,wge_tile,3,3_place,26490,3536.6,73.008 x 86.400,0.564,16.8,0.0,-49.6,closure_build.rst,,
+closure_build,wge_tile,3,4_eco,28661,3777.8,73.008 x 86.400,0.603,21.2,0.0,9.9,closure_build.rst,,
+closure_build,wge_tile,3,5_1_grt,28703,3781.0,73.008 x 86.400,0.603,0.8,0.0,10.0,closure_build.rst,,
+closure_build,wge_tile,3,6_final,28703,3781.0,73.008 x 86.400,0.603,27.4,0.0,7.9,closure_build.rst,,0
+closure_build,wge_top,3,3_place,26778,82001.8,490.752 x 285.120,0.587,4.5,0.0,-48.6,closure_build.rst,,
+closure_build,wge_top,3,4_cts,33408,82655.3,490.752 x 285.120,0.592,-77.5,-116.5,9.7,closure_build.rst,,
+closure_build,wge_top,3,4_eco,33409,82655.6,490.752 x 285.120,0.592,-74.5,-113.6,-20.5,closure_build.rst,,
+closure_build,wge_top,3,5_1_grt,33714,82684.3,490.752 x 285.120,0.592,-1.7,-1.7,10.0,closure_build.rst,,
+closure_build,wge_top,3,5_route,33714,82684.3,490.752 x 285.120,0.592,35.0,0.0,-25.4,closure_build.rst,,
+closure_build,wge_top,3,5_eco,34494,82741.0,490.752 x 285.120,0.592,21.6,0.0,9.2,closure_build.rst,,
+closure_build,wge_top,3,6_final,34477,82741.0,490.752 x 285.120,0.592,21.6,0.0,9.2,closure_build.rst,,0
+clock_rc_trial,wge_top,3,5_1_grt,,,490.752 x 285.120,,-45.4,,,closure_build.rst,,
+clock_rc_trial,wge_top,3,5_route,,,490.752 x 285.120,,10.1,,-6.1,closure_build.rst,,
+clock_rc_trial,wge_top,3,5_eco,34651,,490.752 x 285.120,,4.8,,8.9,closure_build.rst,,
