@@ -38,30 +38,40 @@ clean top          the top of the clean build (RTL cbb824d, flow         Clean b
 third pass         third routed top and its whole sign-off run           wge_top third pass and whole sign-off
 =================  ====================================================  ======================================
 
-After release 1.0 the closure build (record "Closure build: make signoff")
-ran ``make signoff`` from a clean checkout of a later flow, with two
-changes: the top's scan stitch lets each chain end first take the flop
-nearest to its own pin, and the tile's hop budgets take the neighbour skew
-of each corner (design specification, section 8.1: input ``-min`` of -70 ps
-at SS and TT, -50 ps at FF). The tile is equal byte for byte to that of the
-clean build; the top was built again from placement. Its figures that
-differ from those below are the following; every other section keeps the
-clean build's figures, which were not read again on the closure build.
+After release 1.0 two closure builds ran ``make signoff`` from a clean
+checkout of a later flow. The first (record "Closure build: make signoff")
+took two changes: the top's scan stitch lets each chain end first take the
+flop nearest to its own pin, and the tile's hop budgets take the neighbour
+skew of each corner (design specification, section 8.1: input ``-min`` of
+-70 ps at SS and TT, -50 ps at FF). The second (record "Second closure
+build: make signoff") also estimates the top's clock wires with M7's figures
+while the top's tree is built and trimmed. It is the build that ``make``
+gives at the current commit, and the hand-off comes from it. In both the
+tile's stage figures equal those of the clean build; the top was built again
+from placement. Sections 3, 4, 5, 8, 9 and 10 give the second closure
+build's figures where it was read; the differences from the earlier builds
+are listed below. Every other figure is the clean build's, and was not read
+again on the closure builds.
 
-==================================  =======================  =======================
-Figure                              clean build              closure build
-==================================  =======================  =======================
-flat setup at SS / FF (ps)          -20.0 / +171.9           +4.7 / +272.6
-flat hold at SS / FF (ps)           +11.8 / +4.0             +15.8 / +3.5
-skew over all ``clk`` registers,    110.4 / 63.4             117.0 / 62.8
+==================================  ================  ================  ================
+Figure                              clean build       closure build     second closure
+                                                                        build
+==================================  ================  ================  ================
+flat setup at SS / FF (ps)          -20.0 / +171.9    +4.7 / +272.6     +4.8 / +280.0
+flat hold at SS / FF (ps)           +11.8 / +4.0      +15.8 / +3.5      +28.4 / +4.0
+skew over all ``clk`` registers,    110.4 / 63.4      117.0 / 62.8      95.7 / 89.5
 SS / FF (ps)
-top registers at SS (ps)            528.3 to 610.6,          520.5 to 610.2,
-                                    mean 561.8               mean 559.0
-top registers at FF (ps)            336.0 to 376.6,          338.0 to 375.4,
-                                    mean 359.7               mean 356.3
-edge pairs, worst at SS / FF (ps)   78.2 / 29.9              77.3 / 29.0
-top's own setup / hold (ps)         +11.2 / +6.1             +21.6 / +9.2
-==================================  =======================  =======================
+top registers at SS (ps)            528.3 to 610.6,   520.5 to 610.2,   554.4 to 606.6,
+                                    mean 561.8        mean 559.0        mean 580.3
+top registers at FF (ps)            336.0 to 376.6,   338.0 to 375.4,   345.9 to 401.8,
+                                    mean 359.7        mean 356.3        mean 370.0
+edge pairs, worst at SS / FF (ps)   78.2 / 29.9       77.3 / 29.0       59.6 / 54.5
+top's own setup / hold (ps)         +11.2 / +6.1      +21.6 / +9.2      +4.8 / +8.9
+top's static drop, VDD / VSS        1.28% / 1.19%     1.42% (worst)     1.48% / 1.45%
+                                    (third pass)
+power at TT, top with its tiles     190.0 mW (third   192.8 mW          192.9 mW
+(estimate)                          pass)
+==================================  ================  ================  ================
 
 2 Outline and abstract
 ======================
@@ -164,10 +174,12 @@ The drop at TT (0.70 V) on the workload power is listed below.
 Level  VDD               VSS               Fed at              Run
 =====  ================  ================  ==================  ==========
 tile   0.28% (1.94 mV)   0.26% (1.82 mV)   51 M6 shapes a net  tile run
-top    1.28% (8.96 mV)   1.19% (8.35 mV)   23 M9 shapes a net  third pass
+top    1.48% (10.4 mV)   1.45% (10.1 mV)   23 M9 shapes a net  second
+                                                               closure
+                                                               build
 =====  ================  ================  ==================  ==========
 
-The two levels add to at most 1.56% on VDD and 1.45% on VSS. The ``[power]``
+The two levels add to at most 1.76% on VDD and 1.71% on VSS. The ``[power]``
 table of ``signoff/wge_top.toml`` names no sources, so the run holds all 23 M9
 pin shapes of each net at the ideal supply. The chip grid must therefore
 connect all M9 straps of both nets and hold them at the supply. In the
@@ -183,27 +195,26 @@ and each SRAM its Liberty power plus 3.0 mW.
 The arrivals from the ``clk`` pin are listed in the following table, in ps,
 each register taken midway between its early and late arrival, timed flat
 with both levels' netlists and extracted wires (``make check-skew`` on the
-clean build).
+second closure build).
 
 ===================================  ================  ================
 Figure                               SS                FF
 ===================================  ================  ================
-top registers (5,670)                528.3 to 610.6    336.0 to 376.6
-mean over the top registers          561.8             359.7
-spread over the top registers        82.3              40.6
-tile registers (12 x 3,484)          548.8 to 638.7    321.9 to 385.3
-mean over the tile registers         591.4             352.6
+top registers (5,670)                554.4 to 606.6    345.9 to 401.8
+mean over the top registers          580.3             370.0
+spread over the top registers        52.2              55.9
+tile registers (12 x 3,484)          546.9 to 642.6    312.2 to 383.8
+mean over the tile registers         587.8             350.1
 spread within one tile               61.6              32.5
-spread over top and tile registers   110.4 (max 100)   63.4
-tile clk pins                        274.0 to 320.3    183.0 to 204.8
+spread over top and tile registers   95.7 (max 100)    89.5 (max 100)
+tile clk pins                        269.6 to 311.2    173.4 to 201.3
 ===================================  ================  ================
 
 The port budgets count from the clock at a register near the mean of the
 top's registers, so the chip balances its registers that face the block to
-the top registers' mean arrival: 561.8 ps after the ``clk`` pin at SS and
-359.7 ps at FF. The block holds a skew of 110.4 ps at SS over all its
-``clk`` registers, which is 10.4 ps above the specification's 100 ps and an
-open item. The clock trees of chip and block scale differently between SS,
+the top registers' mean arrival: 580.3 ps after the ``clk`` pin at SS and
+370.0 ps at FF. The block holds a skew of 95.7 ps at SS and 89.5 ps at FF
+over all its ``clk`` registers, within the specification's 100 ps. The clock trees of chip and block scale differently between SS,
 where setup is closed, and FF, where the hold budgets are 0 ps, and the
 offset must be checked at both. The clock insertion of the top's timing
 views is written from the same database (section 9).
@@ -215,8 +226,9 @@ views is written from the same database (section 9).
 status cross by toggle handshakes with held data. The SDC bounds each
 crossing path to 1111 ps without clock latency and sets no hold check on it,
 so the chip needs no phase relation between the clocks. The 132 ``ring_clk``
-registers arrive 152.8 to 169.5 ps after the pin at SS (mean 158.4) and 90.0
-to 99.3 ps at FF (mean 93.3), in the flat timing of the clean build.
+registers arrive 152.8 to 169.5 ps after the pin at SS (mean 158.5) and 90.1
+to 99.3 ps at FF (mean 93.3), in the flat timing of the second closure
+build (152.8 to 169.5 ps and 90.0 to 99.3 ps in the clean build).
 
 5 Port timing
 =============
@@ -226,28 +238,30 @@ clock edge at the mean register arrival. An input budget runs from that edge
 to the pin, and an output budget from the pin to the capture in the chip. The
 budgets of mode ``func``, from section 8.3 of the specification and the
 functional SDC, are listed in the following table in ps, with the worst slack
-of each interface in the top's own timing of the clean build (the functional
+of each interface in the top's own timing of the second closure build (the functional
 SDC with its derates, extracted wires, the tiles' views; the "own" step of
 ``make check-model-compare``): setup at SS and hold at FF.
 
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
 Ports               Clock     In max  In min  Out max  Out min  In setup  In hold  Out setup  Out hold
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
-activation          clk       445     0       445      0        +321.8    +36.1    +360.0     +88.2
-gradient            clk       500     0       500      0        +181.5    +34.5    +128.5     +189.9
-readout             clk       555     0       555      0        +45.2     +44.7    +210.0     +77.5
-scan, all chains    clk,      555     0       555      0        +11.2     +14.3    +110.7     +59.6
+activation          clk       445     0       445      0        +333.4    +31.5    +377.7     +81.9
+gradient            clk       500     0       500      0        +81.2     +37.9    +143.5     +185.1
+readout             clk       555     0       555      0        +55.1     +27.5    +214.9     +66.2
+scan, all chains    clk,      555     0       555      0        +191.8    +21.3    +150.7     +61.8
                     ring_clk
-ring, ``ring_id``   ring_clk  4000    0       4000     0        +5,286.7  +14.3    +5,713.7   +57.5
+ring, ``ring_id``   ring_clk  4000    0       4000     0        +5,278.6  +13.6    +5,755.2   +57.2
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
 
-The worst scan input is the first link of chain 13, which crosses the tile
-array; flat timing of both levels misses it by 20.0 ps (section 10).
+In the clean build the worst scan input was the first link of chain 13,
+which crossed the tile array (+11.2 ps here, -20.0 ps in flat timing); the
+stitch of the closure builds runs both ends of that chain along the south
+edge, and flat timing of both levels passes.
 
 In mode ``shift`` all ports have 4000 ps and 0 ps. ``rst_n`` and
 ``ring_rst_n`` are bounded to 1000 ps from the pin to their first
-synchronizer stages, with no hold check (+869.1 ps of slack at SS in the
-clean build). ``scan_en`` is a constant in both modes and is not timed.
+synchronizer stages, with no hold check (+868.7 ps of slack at SS in the
+second closure build). ``scan_en`` is a constant in both modes and is not timed.
 All inputs are driven by ``BUFx4_ASAP7_75t_R`` and all outputs carry
 10 fF. A weaker driver or a heavier load in the chip lies outside what was
 timed.
@@ -353,9 +367,9 @@ so each figure that includes them is an estimate.
 Figure                                Power (mW)  Run
 ====================================  ==========  ====================================
 one tile                              12.64       tile run              
-standard cells of the top             13.38       clean top, whole run's power check
-five SRAMs, Liberty (estimate)        12.77       clean top, whole run's power check
-top with its tiles                    190.0       third pass
+standard cells of the top             13.45       second closure build, whole run
+five SRAMs, Liberty (estimate)        12.77       second closure build, whole run
+top with its tiles                    192.9       second closure build, whole run
 ====================================  ==========  ====================================
 
 In the top's analysis each tile draws the tile run's power at its pins, and
@@ -367,8 +381,8 @@ open, dynamic drop and current density were not run.
 9 Known limits of the views
 ===========================
 
-The views that ``make handoff`` wrote from the clean build have the
-following limits and properties.
+The views that ``make handoff`` wrote from the second closure build have
+the following limits and properties.
 
 * The Liberty views of the top carry mode ``func`` only (``scan_en`` at 0),
   with no shift arcs. The tile's views carry the scan arcs as well, because
@@ -377,9 +391,9 @@ following limits and properties.
   functional SDC without ``set_driving_cell`` and ``set_load``.
 * Clock insertion: the clock tree path arcs of the top's views are rewritten
   with the latencies of its own extracted timing. At SS the ``clk`` arcs
-  give 506.0 ps (minimum) to 634.7 ps (maximum) at rise, over 5,687 sinks
-  (the 5,670 registers and 17 macro clock pins), and at FF 310.5 to 378.2 ps;
-  ``ring_clk`` 139.5 to 163.0 ps at SS. ``make check-view-insertion`` finds
+  give 501.6 ps (minimum) to 626.2 ps (maximum) at rise, over 5,687 sinks
+  (the 5,670 registers and 17 macro clock pins), at FF 301.1 to 403.2 ps and
+  at TT 380.2 to 478.8 ps; ``ring_clk`` 139.5 to 163.0 ps at SS. ``make check-view-insertion`` finds
   every view within 2 ps of the arrivals that it reads from the database,
   at both levels and at SS, FF and TT. These arrivals are each level's own:
   in the flat timing the tiles' registers arrive later (section 4.1).
@@ -388,36 +402,36 @@ following limits and properties.
   SRAM: no path runs from an input port to an SRAM input, or from an SRAM
   clock to an output port, so the SRAMs' derate has no arc to reach.
 * The comparison of the top's models with its own timing
-  (``make check-model-compare``) fails its 5 ps tolerance. Without derates
-  the inputs agree within 2.6 ps at SS and FF. Each output arc has one
-  clock-to-output table for early and late alike, so the model reads output
-  setup 2.6 to 6.3 ps and output hold 3.6 to 34.2 ps better than the top's
-  own timing: a chip that closes hold on these views must keep 35 ps of
-  margin at the outputs. The model does not carry the 1000 ps bound from
-  ``rst_n`` and ``ring_rst_n`` to their synchronizers, nor the SDC's derates
-  (inputs 37 to 46 ps better at SS with them). The table is in the run
-  record "Clean build: make signoff", section 4.
+  (``make check-model-compare``) fails its 5 ps tolerance. On the second
+  closure build, without derates, the inputs agree within 0.9 ps at FF and
+  7.4 ps at SS (the scan inputs' setup). Each output arc has one
+  clock-to-output table for early and late alike, written from the late
+  arrival, so the model reads output setup 2.7 to 6.5 ps and output hold
+  3.5 to 33.4 ps better than the top's own timing: a chip that closes hold
+  on these views must keep 35 ps of margin at the outputs.
+  ``write_timing_model`` has no option for an early model. The model does
+  not carry the 1000 ps bound from ``rst_n`` and ``ring_rst_n`` to their
+  synchronizers, nor the SDC's derates (inputs 14 to 49 ps better at SS
+  with them). The clean build's table is in the run record "Clean build:
+  make signoff", section 4; the second closure build's logs were read for
+  these figures and its counts stand in its record, section 4.
 
 10 Open items
 =============
 
-The tile's whole run and its release run give ``SIGNOFF PASS``, and so does
-the top's whole run after the finish stage connected the ``scan_en``
-buffers' supplies (record "Clean build: make signoff", section 8). The items
-below are the project's own misses; they stand in ``signoff/pending`` (section and figures there), and the
-view limits of section 9 hold as well. Two misses of the clean build are
-closed by the closure build (section 1): flat setup at SS (-20.0 ps on the
-first link of scan chain 13, now +4.7 ps) and the edge pairs (78.2 ps at SS
-against a derivation of 70 ps, now held to the 90 ps that section 8.1 of
-the design specification derives from that measurement, and reading 77.3
-ps).
+The tile's and the top's whole runs give ``SIGNOFF PASS`` with ``--release``
+in the second closure build (section 1). The items below are the project's
+own misses and limits; the first stands in ``signoff/pending`` (figures
+there), and the view limits of section 9 hold as well. Three misses of the
+clean build are closed by the closure builds: flat setup at SS (-20.0 ps on
+the first link of scan chain 13, now +4.8 ps), the edge pairs (78.2 ps at
+SS against a derivation of 70 ps, now held to the 90 ps that section 8.1 of
+the design specification derives from that measurement, and reading 59.6
+ps) and skew across both levels (110.4 ps at SS, now 95.7 ps).
 
 ==================  ======================================================================
 Item                State
 ==================  ======================================================================
-skew_levels         110.4 ps at SS over the top's and tiles' ``clk`` registers against
-                    100 ps (63.4 ps at FF); the top's registers alone 82.3 ps; the
-                    closure build reads 117.0 ps at SS
 model_compare       the top's models miss the 5 ps tolerance at the outputs' hold and
                     the reset bound (section 9)
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW, where section

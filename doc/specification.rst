@@ -337,6 +337,16 @@ edges (the feeds of column 0 and row 0, the drain capture and the scan joins)
 and the tile registers that they face. The top's clock tree is balanced to
 the tile's mean insertion, which the tile's view stage writes beside the view.
 
+The top's tree is built and trimmed on estimated wires, and its clock routes
+run on M4 to M7, mostly high and long; the top's flow therefore estimates
+clock wires with M7's figures, whose estimate of the routed arrivals came
+within 2 to 26 ps by region where the kit's M5 setting was 31 to 88 ps slow.
+With it the second closure build measured 95.7 ps at SS and 89.5 ps at FF
+over all clk registers, the top's registers 52.2 ps at SS and each tile
+61.6 ps (run record "Second closure build: make signoff", section 4). The
+split of 60 and 40 ps is the plan's: the tile's tree takes 1.6 ps over its
+share and the top's 12.2 ps, while the sum is met.
+
 8.3 Top ports
 -------------
 

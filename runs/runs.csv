@@ -71,3 +71,14 @@ closure_build,wge_top,3,6_final,34477,82741.0,490.752 x 285.120,0.592,21.6,0.0,9
 clock_rc_trial,wge_top,3,5_1_grt,,,490.752 x 285.120,,-45.4,,,closure_build.rst,,
 clock_rc_trial,wge_top,3,5_route,,,490.752 x 285.120,,10.1,,-6.1,closure_build.rst,,
 clock_rc_trial,wge_top,3,5_eco,34651,,490.752 x 285.120,,4.8,,8.9,closure_build.rst,,
+closure_build_2,wge_tile,3,3_place,26490,3536.6,73.008 x 86.400,0.564,16.8,0.0,-49.6,closure_build_2.rst,,
+closure_build_2,wge_tile,3,4_eco,28661,3777.8,73.008 x 86.400,0.603,21.2,0.0,9.9,closure_build_2.rst,,
+closure_build_2,wge_tile,3,5_1_grt,28703,3781.0,73.008 x 86.400,0.603,0.8,0.0,10.0,closure_build_2.rst,,
+closure_build_2,wge_tile,3,6_final,28703,3781.0,73.008 x 86.400,0.603,27.4,0.0,7.9,closure_build_2.rst,,0
+closure_build_2,wge_top,3,3_place,26778,82001.8,490.752 x 285.120,0.587,4.5,0.0,-48.6,closure_build_2.rst,,
+closure_build_2,wge_top,3,4_cts,32667,82598.3,490.752 x 285.120,0.591,-57.3,-89.7,9.9,closure_build_2.rst,,
+closure_build_2,wge_top,3,4_eco,32669,82598.7,490.752 x 285.120,0.591,-54.7,-87.0,-8.6,closure_build_2.rst,,
+closure_build_2,wge_top,3,5_1_grt,34065,82706.4,490.752 x 285.120,0.592,-45.4,-45.4,9.5,closure_build_2.rst,,
+closure_build_2,wge_top,3,5_route,34065,82706.4,490.752 x 285.120,0.592,10.1,0.0,-6.1,closure_build_2.rst,,
+closure_build_2,wge_top,3,5_eco,34651,82749.3,490.752 x 285.120,0.593,4.8,0.0,8.9,closure_build_2.rst,,
+closure_build_2,wge_top,3,6_final,34634,82749.3,490.752 x 285.120,0.593,4.8,0.0,8.9,closure_build_2.rst,,0

@@ -10,38 +10,36 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ![Routed top level](runs/wge_top_route.png)
 
-## Status: closure build after release 1.0
+## Status: second closure build after release 1.0
 
-The figures below come from the closure build described in
-`runs/closure_build.rst`: `make -j2 signoff` in a clean clone of commit
-e8099fe, started with `build/` empty; both levels ran to GDS and through
-the sign-off command in one session, and the project checks ran until the
-machine was shut down.
-Release 1.0 (commit bec3e16, tag `v1.0`, section "Release 1.0") rests on the
-release build of `runs/release_build.rst`. The design is **not signed off**:
-the sign-off command passes at both levels, and project checks miss.
+The figures below come from the second closure build described in
+`runs/closure_build_2.rst`: `make -j3 signoff` in a clean clone of commit
+154674d, started with `build/` empty and run to its end in one session
+(23:05 to 01:16 UTC). Release 1.0 (commit bec3e16, tag `v1.0`, section
+"Release 1.0") rests on the release build of `runs/release_build.rst`; the
+first closure build (`runs/closure_build.rst`) lies between them. The
+design is **not signed off**: the sign-off command passes at both levels and
+every project check passes but one, the comparison of the top's timing
+models with its own timing.
 
 - **Tile: signed off.** The target's whole run `signoff run
   signoff/wge_tile.toml --release` gives `SIGNOFF PASS wge_tile: 28 passed`
   at the locked outline of 73.008 x 86.4 um, with the hop budgets that
   section 8.1 of the specification derives from the measured neighbour skew
-  (`runs/wge_tile_closure.txt`). The tile is equal byte for byte to release
-  1.0's.
+  (`runs/wge_tile_closure2.txt`). Its stage figures equal release 1.0's.
 - **Top: sign-off command passes.** The target's whole run `signoff run
   signoff/wge_top.toml --release` gives `SIGNOFF PASS wge_top: 30 passed`:
-  setup +21.6 ps at SS, hold +9.2 ps at FF, the die and goals met, DRC clean
-  on the drawn windows (`runs/wge_top_closure.txt`).
+  setup +4.8 ps at SS, hold +8.9 ps at FF, the die and goals met, DRC clean
+  on the drawn windows (`runs/wge_top_closure2.txt`).
 - **Project checks:** flat timing across both levels passes at SS and FF
-  (setup +4.7 ps at SS; it missed by 20.0 ps in release 1.0), and so do the
-  edge pairs against the neighbour skew of the tile's budgets (77.3 ps at SS
-  against 90 ps). Skew across both levels reads 117.0 ps at SS against 100
-  ps (110.4 ps in release 1.0, the best figure), and the top's timing models
-  missed the model comparison's 5 ps tolerance in release 1.0. Scan shift
-  and the SLVT share pass. The four-state check, the floorplan checks, view
-  insertion, the model comparison and the abstract check had not ended when
-  the machine was shut down, so the closure build has no figure of theirs
-  (they passed in release 1.0, but for the model comparison), and its
-  `make signoff` left no exit status.
+  (setup +4.8 ps at SS, hold +4.0 ps at FF), and skew across both levels
+  passes: 95.7 ps at SS and 89.5 ps at FF against 100 ps (110.4 ps at SS in
+  release 1.0). The edge pairs keep within the neighbour skew of the tile's
+  budgets (59.6 ps at SS against 90 ps). Scan shift, four-state, SLVT
+  share, the floorplan checks, view insertion and the abstract pass. The
+  top's timing models miss the model comparison's 5 ps tolerance, since
+  `write_timing_model` writes one clock-to-output table for early and late
+  alike, so `make signoff` ends with exit status 2 from its checks.
 
 Every item still open stands in `signoff/pending` with its best figure and
 cause, and in the table below. The RTL is frozen as of commit cbb824d; an RTL
@@ -50,35 +48,38 @@ commit message.
 
 ## Targets and results
 
-Figures are from the closure build (`runs/closure_build.rst`), unless the
-run column names another; release 1.0's are in `runs/release_build.rst`. Tile sign-off figures are in `runs/signoff.csv`. SRAM
-paths and power rest on the SRAMs' typical-only views and are estimates.
+Figures are from the second closure build (`runs/closure_build_2.rst`),
+unless the run column names another; release 1.0's are in
+`runs/release_build.rst` and the first closure build's in
+`runs/closure_build.rst`. Sign-off figures of both levels are in
+`runs/signoff.csv`. SRAM paths and power rest on the SRAMs' typical-only
+views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run (`runs/wge_tile_closure.txt`) |
-| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` (the earlier clean build's first run failed grid and ir, `runs/wge_top_clean_signoff.txt`) | top whole run (`runs/wge_top_closure.txt`) |
-| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps | tile +29.4 ps, top +21.6 ps, flat +4.7 ps (flat at FF +272.6 ps); release 1.0: flat -20.0 ps | whole runs, `make check-flat` |
-| Hold at every corner | slack >= 0 | tile +7.9 ps, top +9.2 ps at FF (+15.8 ps at SS), flat +3.5 ps at FF and +15.8 ps at SS | same |
-| Clock skew across tiles and top | 100 ps | 117.0 ps at SS, 62.8 ps at FF (top alone 89.7 ps, one tile 61.6 ps); release 1.0: 110.4 ps at SS | `make check-skew` (missed) |
-| Skew at the top's edge pairs (review finding R10) | the neighbour skew of the tile's hop budgets, 90 ps at SS and 70 ps at FF (specification, section 8.1; the plan's 30 ps was not reached) | 77.3 ps at SS (252 of 403 pairs over 30 ps), 29.0 ps at FF | `make check-skew` |
+| Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run (`runs/wge_tile_closure2.txt`) |
+| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` (the earlier clean build's first run failed grid and ir, `runs/wge_top_clean_signoff.txt`) | top whole run (`runs/wge_top_closure2.txt`) |
+| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps | tile +29.4 ps, top +4.8 ps, flat +4.8 ps (flat at FF +280.0 ps); release 1.0: flat -20.0 ps | whole runs, `make check-flat` |
+| Hold at every corner | slack >= 0 | tile +7.9 ps, top +8.9 ps at FF (+28.4 ps at SS, +18.5 ps at TT), flat +4.0 ps at FF and +28.4 ps at SS | same |
+| Clock skew across tiles and top | 100 ps | 95.7 ps at SS, 89.5 ps at FF (top alone 52.2 ps at SS, one tile 61.6 ps); release 1.0: 110.4 ps at SS | `make check-skew` |
+| Skew at the top's edge pairs (review finding R10) | the neighbour skew of the tile's hop budgets, 90 ps at SS and 70 ps at FF (specification, section 8.1; the plan's 30 ps was not reached) | 59.6 ps at SS (67 of 403 pairs over 30 ps), 54.5 ps at FF (47 over 30 ps) | `make check-skew` |
 | Scan shift through every chain, top | shift out after the chain length | pass: 16 chains (12 of 3,486, 3 of 1,882, one of 132), 3,558 shift cycles | `make check-scan-top` |
-| Timing views against their databases | clock insertion within 2 ps; interfaces within 5 ps | release 1.0: insertion pass at both levels and three corners; interface comparison misses (output hold up to 34.2 ps, reset bound); not run in the closure build | `make check-view-insertion check-model-compare` |
+| Timing views against their databases | clock insertion within 2 ps; interfaces within 5 ps | insertion passes at both levels and three corners; the interface comparison misses (output hold up to 33.4 ps, the reset bound) | `make check-view-insertion check-model-compare` (missed) |
 | SLVT share | at most 25% a level | 0% at both levels | `make check-slvt` |
-| Floorplan: channels, pin alignment, pin edges, straps | all | 79 checks pass (release 1.0; not run in the closure build) | `make top-check` |
+| Floorplan: channels, pin alignment, pin edges, straps | all | 79 checks pass | `make top-check` |
 | Tile outline | at most 6,310 um2 | 73.008 x 86.4 um, 6,307.9 um2 | tile whole run (`goals`) |
-| Top outline | at most 141,000 um2 | 490.752 x 285.12 um, 139,922 um2 | floorplan |
+| Top outline | at most 141,000 um2 | 490.752 x 285.12 um, 139,923 um2 | top whole run (`goals`) |
 | Tile setup at SS / hold | slack >= 0 at 1111 ps | +29.4 ps / +7.9 ps | tile whole run |
-| Power at TT, workload | none | tile 12.64 mW; top with its tiles 192.8 mW (estimate: SRAM views typical only) | whole runs |
-| Port skew / clock slew at the top | 55.6 ps / 60 ps | 43.0 ps / 42.5 ps | top whole run |
+| Power at TT, workload | none | tile 12.64 mW; top with its tiles 192.9 mW (estimate: SRAM views typical only) | whole runs |
+| Port skew / clock slew at the top | 55.6 ps / 60 ps | 24.8 ps / 50.7 ps | top whole run |
 | Tile size | 52,000 cells | 28,703 placed cells without fill (956 of them taps) | tile `6_final` |
-| Top size (own cells) | 30,000 | 18,872 at synthesis; 34,477 placed without fill; with the twelve tiles 378,913 placed, against the requirements' 327,000 | top synthesis and `6_final` |
+| Top size (own cells) | 30,000 | 18,872 at synthesis; 34,634 placed without fill; with the twelve tiles 379,070 placed, against the requirements' 327,000 | top synthesis and `6_final` |
 | Tile height / width | about 1.2 | 86.4 / 73.008 = 1.18 | specification, section 7.1 |
 | Pass time, 56 x 56 | 3,291 cycles | 3,281 cycles | bench `+test=workload` |
 | Coverage | 90% lines and branches | pass | `signoff --only coverage` (in CI) |
 | Bench and mutants | all pass | pass (survivors and their tests in `doc/verification.rst`) | whole runs, CI |
 | Scan shift through every chain, tile | shift out after the chain length | pass: 4 chains of 871, 943 shift cycles | `make check-scan-tile` |
-| No unknown control output after reset | none | none in 980 `clk` and 107 `ring_clk` cycles (release 1.0; the closure build's run did not end) | `make check-four-state` |
+| No unknown control output after reset | none | none in 980 `clk` and 107 `ring_clk` cycles | `make check-four-state` |
 
 ## Open work
 
@@ -98,13 +99,13 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (23 min from a clean clone at commit 6f195ae) |
+| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (13.5 min from a clean clone at commit d75d01f) |
 | `make model-test` | reference model against hand-worked cases and numpy vectors |
 | `make lanes` | tile synthesis at one, two and three lanes |
 | `make tile` | tile to GDS, LEF and timing views |
 | `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the repair round on the routed database, fill and extraction |
 | `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
-| `make -j2 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks; it fails at the end if any run or check missed |
+| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 11 min from a clean clone at commit 154674d) |
 | `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-view-insertion check-model-compare check-abstract` | the project's own checks |
 
 Build output goes to `build/`, which can be a link to a scratch folder. The
@@ -141,13 +142,16 @@ resets, scan, power, the limits of the views and every open item.
   chain 13) and the tile's hop budgets were derived again from the measured
   neighbour skew (specification, section 8.1). The closure build
   (`runs/closure_build.rst`) puts both on record from a clean checkout of
-  commit e8099fe; the status and the table above take its figures.
-- `make -j2 signoff` builds both levels to GDS, writes the hand-off, runs the
-  sign-off command on each level with `--release` and then the project
-  checks; `make handoff` writes the hand-off alone.
+  commit e8099fe. The top's flow then took M7's figures for its clock wire
+  estimates, and the second closure build (`runs/closure_build_2.rst`, a
+  clean checkout of commit 154674d) puts that on record; the status and the
+  table above take its figures, and `make` at the current commit builds it.
+- `make -j3 signoff` builds both levels to GDS, writes the hand-off, runs the
+  sign-off command on each level with `--release` and, beside the top's
+  run, the project checks; `make handoff` writes the hand-off alone.
 - Release runs: `SIGNOFF PASS wge_tile: 28 passed` and `SIGNOFF PASS wge_top:
-  30 passed`, each with its figures equal to `runs/signoff.csv`
-  (`runs/wge_tile_release.txt`, `runs/wge_top_release.txt`). The project
+  30 passed`, each with its figures equal to `runs/signoff.csv` as it stood
+  at the release (`runs/wge_tile_release.txt`, `runs/wge_top_release.txt`). The project
   checks listed above stay open, so the design is not signed off.
 
 ## Repository
