@@ -104,7 +104,19 @@ DRC                                 0 on 290 of 1,450         0 on 290 of 1,450
 mutants                             96.7%, control 95.0%      96.7%, control 95.0%
 ==================================  ========================  ========================
 
-Verdict lines: ``runs/wge_top_closure2.txt``. The top's setup margin is the
+Verdict lines: ``runs/wge_top_closure2.txt``.
+
+After the target, ``signoff run signoff/wge_top.toml --record -j 8`` (its
+own ``--out``, 01:19 to 01:52) ran the top's whole run again on the same
+databases and wrote the top's rows of ``runs/signoff.csv`` from them:
+``SIGNOFF PASS wge_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record`` (the command does not judge the record while it writes
+it). The rows that changed: setup slack 0.011172 -> 0.004819 ns, hold slack
+0.00609 -> 0.008872 ns, power 192.859 -> 192.927 mW, cell area 4039.8 ->
+4031.15 um2, wire length 171,475 -> 172,099 um. The tile's rows were not
+written again; its figures equal them.
+
+The top's setup margin is the
 smallest of the builds so far (+4.8 ps, on ``u_fold.overwrite_reg`` to
 ``fold_done_reg``), and the clock slew rose by 8.2 ps against its 60 ps
 limit.

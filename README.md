@@ -52,7 +52,8 @@ Figures are from the second closure build (`runs/closure_build_2.rst`),
 unless the run column names another; release 1.0's are in
 `runs/release_build.rst` and the first closure build's in
 `runs/closure_build.rst`. Sign-off figures of both levels are in
-`runs/signoff.csv`. SRAM paths and power rest on the SRAMs' typical-only
+`runs/signoff.csv`, whose top rows the second closure build wrote with a
+`--record` run (`runs/closure_build_2.rst`, section 3). SRAM paths and power rest on the SRAMs' typical-only
 views and are estimates.
 
 | Target | Limit | Measured | Run |
