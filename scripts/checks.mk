@@ -79,7 +79,7 @@ check-view-insertion: $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 	exit $$failed
 
 # The top's own timing runs first at each corner, and the model is then
-# timed with and without the derates. Every run is made before the target
+# timed in its late and early views. Every run is made before the target
 # fails.
 check-model-compare: $(SS_LIBS) $(FF_LIBS)
 	@mkdir -p $(CHECKS)
@@ -88,12 +88,10 @@ check-model-compare: $(SS_LIBS) $(FF_LIBS)
 	  STEP=own CORNER=$$corner $(OPENROAD) scripts/model_compare.tcl \
 	    > $(CHECKS)/model_compare_own_$$corner.log 2>&1 || failed=1; \
 	  grep '^model_compare\|^Error' $(CHECKS)/model_compare_own_$$corner.log || true; \
-	  for derate in 1 0; do \
-	    STEP=model CORNER=$$corner DERATE=$$derate $(STA) scripts/model_compare.tcl \
-	      > $(CHECKS)/model_compare_$${corner}_$$derate.log 2>&1 || failed=1; \
-	    sed -n '/^model_compare: .* against/,$$p' $(CHECKS)/model_compare_$${corner}_$$derate.log; \
-	    grep '^Error' $(CHECKS)/model_compare_$${corner}_$$derate.log || true; \
-	  done; \
+	  STEP=model CORNER=$$corner $(STA) scripts/model_compare.tcl \
+	    > $(CHECKS)/model_compare_$$corner.log 2>&1 || failed=1; \
+	  sed -n '/^model_compare: .* against/,$$p' $(CHECKS)/model_compare_$$corner.log; \
+	  grep '^Error' $(CHECKS)/model_compare_$$corner.log || true; \
 	done; \
 	exit $$failed
 

@@ -14,9 +14,8 @@ proc fail {message} {
 
 set step   [expr {[info exists ::env(STEP)] ? $::env(STEP) : ""}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
-set derate [expr {[info exists ::env(DERATE)] ? $::env(DERATE) : 1}]
-if {$step ni {own model} || $corner ni {SS FF} || $derate ni {0 1}} {
-    fail "STEP must be own or model, CORNER SS or FF and DERATE 0 or 1"
+if {$step ni {own model} || $corner ni {SS FF}} {
+    fail "STEP must be own or model and CORNER SS or FF"
 }
 set corner_name [string tolower $corner]
 
@@ -26,9 +25,16 @@ set top      build/wge_top
 set sdc      constraints/wge_top_func.sdc
 set checks   build/checks
 set own_file $checks/model_compare_own_$corner_name.tcl
-set view     $top/views/wge_top_$corner_name.lib
+# The late view serves max analysis and the early view min analysis. VIEW
+# and EARLY_VIEW can name others; EARLY_VIEW=none reads VIEW for both, as a
+# single view written by write_timing_model is read.
+set view       $top/views/wge_top_$corner_name.lib
+set early_view $top/views/wge_top_${corner_name}_early.lib
 if {[info exists ::env(VIEW)]} {
     set view $::env(VIEW)
+}
+if {[info exists ::env(EARLY_VIEW)]} {
+    set early_view $::env(EARLY_VIEW)
 }
 file mkdir $checks
 
@@ -162,11 +168,10 @@ if {$step eq "own"} {
     # The budgets start from the clock at one register near the mean, and
     # OpenSTA takes its late arrival for max paths and its early one for min
     # paths. The model gets the same offsets.
+    # With the SDC's derates, as the block was closed. The views carry the
+    # same derates and are compared under them.
     set results [dict create]
-    foreach mode {derated underated} {
-        if {$mode eq "underated"} {
-            unset_timing_derate
-        }
+    foreach mode {derated} {
         sta::worst_slack_cmd max
         if {![array exists ::clock_arrival::chosen]} {
             fail "$sdc names no reference register"
@@ -228,13 +233,17 @@ if {$step eq "own"} {
 # The model in a wrapper
 # ----------------------------------------------------------------------------
 
-foreach input [list $view $sdc $own_file] {
+set inputs [list $view $sdc $own_file]
+if {$early_view ne "none"} {
+    lappend inputs $early_view
+}
+foreach input $inputs {
     if {![file exists $input]} {
         fail "$input not found"
     }
 }
 source $own_file
-set mode [expr {$derate ? "derated" : "underated"}]
+set mode derated
 
 # Ports and buses of the model, from its Liberty text
 set handle [open $view]
@@ -288,7 +297,12 @@ puts $handle "endmodule"
 close $handle
 
 read_corner_libraries
-read_liberty $view
+if {$early_view eq "none"} {
+    read_liberty $view
+} else {
+    read_liberty -max $view
+    read_liberty -min $early_view
+}
 read_verilog $wrapper
 link_design wge_top_model
 
@@ -326,8 +340,18 @@ if {$moved == 0} {
 
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-if {!$derate} {
-    unset_timing_derate
+
+# The views carry the block's own derates, so the SDC's derates stay off the
+# block's cell, as the integration notes ask of the next level. A single
+# view of write_timing_model carries none and keeps the SDC's.
+if {$early_view ne "none"} {
+    set model_cells [get_lib_cells */wge_top]
+    if {[llength $model_cells] != 2} {
+        fail "[llength $model_cells] library cells named wge_top, not the late and the early view's"
+    }
+    foreach side {early late} {
+        set_timing_derate -$side 1.0 -cell_delay $model_cells
+    }
 }
 check_coverage
 set model [interface_slacks]

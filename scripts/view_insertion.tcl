@@ -107,9 +107,12 @@ read_spef $spef
 # Constraints as the view was written
 # ----------------------------------------------------------------------------
 
-# The views are written without the port's driving cell, so the tree starts
-# from an ideal edge at the clock port. write_timing_model sets the derates
-# aside, so the arrivals are taken without them.
+# The tile's views are written without the port's driving cell, so its tree
+# starts from an ideal edge at the clock port. The top's views keep the
+# driving cell's slew and leave out its delay into the view's clock pin,
+# which the view writing measured (views/wge_top_<corner>_drive.tcl, read
+# here). The clock tree path arcs are written without derates, so the
+# arrivals are taken without them.
 file mkdir build/checks
 set view_sdc build/checks/view_insertion_${level}_$corner_name.sdc
 
@@ -119,10 +122,20 @@ close $handle
 
 set handle [open $view_sdc w]
 foreach line [split $text \n] {
-    if {[regexp {^\s*(set_driving_cell|set_load)\M} $line]} continue
+    if {[regexp {^\s*set_load\M} $line]} continue
+    if {$level eq "tile" && [regexp {^\s*set_driving_cell\M} $line]} continue
     puts $handle $line
 }
 close $handle
+
+set drive [dict create]
+if {$level eq "top"} {
+    set drive_file [file rootname $view]_drive.tcl
+    if {![file exists $drive_file]} {
+        fail "$drive_file not found"
+    }
+    source $drive_file
+}
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
@@ -188,6 +201,15 @@ foreach clock [all_clocks] {
             set master [[[$pin instance] cell] name]
             set min [dict get $times min]
             set max [dict get $times max]
+            if {$level eq "top"} {
+                foreach side {min max} {
+                    set key [list $port $end $side underated]
+                    if {![dict exists $drive $key]} {
+                        fail "[file rootname $view]_drive.tcl has no $key"
+                    }
+                    set $side [expr {[set $side] - [dict get $drive $key]}]
+                }
+            }
             if {[dict exists $macro_tree $master]} {
                 set min [expr {$min + [dict get $macro_tree $master min_clock_tree_path $end]}]
                 set max [expr {$max + [dict get $macro_tree $master max_clock_tree_path $end]}]

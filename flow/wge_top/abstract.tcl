@@ -65,9 +65,12 @@ read_spef $spef
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The view is written from the functional SDC less its set_driving_cell and
-# set_load. write_timing_model would add the driver's delay to every arc, and
-# it adds the 10 fF port load to every load index of the output tables.
+# The view is written from the functional SDC less its port delays (the
+# next level gives its own) and its set_load (write_timing_model would add
+# the 10 fF to every load index of the output tables). The driving cell
+# stays, so that the clock tree and the first stages are timed at the slew
+# that the block was closed with; its delay into each pin is then taken out
+# of the arcs (flow/lib/model_arcs.tcl).
 set source_sdc constraints/wge_top_func.sdc
 set view_sdc   $views/wge_top_view_$corner_name.sdc
 
@@ -77,7 +80,7 @@ close $handle
 
 set handle [open $view_sdc w]
 foreach line [split $text \n] {
-    if {[regexp {^\s*(set_driving_cell|set_load)\M} $line]} continue
+    if {[regexp {^\s*(set_load|set_input_delay|set_output_delay)\M} $line]} continue
     puts $handle $line
 }
 close $handle
@@ -93,78 +96,25 @@ set_propagated_clock [all_clocks]
 # Views
 # ----------------------------------------------------------------------------
 
-set view $views/wge_top_$corner_name.lib
-write_timing_model -library_name wge_top_$corner_name -cell_name wge_top $view
-
+# A late and an early view, each with the block's derates; see
+# flow/lib/model_arcs.tcl. The clock tree path arcs take the latencies of
+# report_clock_latency without derates: write_timing_model picks the
+# earliest and latest sink by its whole latency, which at a tile's clk pin
+# includes the tile's own tree, but then writes only the arrival at that
+# sink's pin (the first SS view had a minimum of 512.6 ps above its maximum
+# of 335.2 ps).
 report_clock_min_period
 
-# ----------------------------------------------------------------------------
-# Clock insertion
-# ----------------------------------------------------------------------------
-
-# write_timing_model picks the earliest and latest sink of a clock by its
-# whole latency, which at a tile's clk pin includes the tile's own tree, but
-# it then writes only the arrival at that sink's pin. The first SS view had
-# a minimum (512.6 ps) above its maximum (335.2 ps). The clock tree path arcs
-# are therefore rewritten with the latencies of report_clock_latency, without
-# derates like the rest of the model.
-unset_timing_derate
-
-set latency [dict create]
-foreach clock [all_clocks] {
-    set port [get_full_name [get_property $clock sources]]
-    sta::redirect_string_begin
-    report_clock_latency -include_internal_latency -clock $clock -digits 5
-    set report [sta::redirect_string_end]
-    foreach line [split $report \n] {
-        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> source end]} continue
-        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
-            dict set latency $port $source $end min_clock_tree_path $early
-            dict set latency $port $source $end max_clock_tree_path $late
+source flow/lib/model_arcs.tcl
+set view       $views/wge_top_$corner_name.lib
+set view_early $views/wge_top_${corner_name}_early.lib
+set latencies  [model_arcs::make_views $corner $view_sdc wge_top_$corner_name wge_top $view $view_early]
+dict for {port by_edge} $latencies {
+    dict for {edge by_type} $by_edge {
+        dict for {type value} $by_type {
+            utl::info FLW 195 "clock tree path $port $type $edge $value ps"
         }
     }
-}
-
-set handle [open $view]
-set lines  [split [read $handle] \n]
-close $handle
-
-set port      ""
-set edited    0
-set written   {}
-set lines_out {}
-foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
-        set port  [expr {[dict exists $latency $name] ? $name : ""}]
-        set type  ""
-        set sense ""
-        set end   ""
-    } elseif {$port ne ""} {
-        regexp {timing_type : (\w+);} $line -> type
-        regexp {timing_sense : (\w+);} $line -> sense
-        regexp {cell_(rise|fall)\(scalar\)} $line -> end
-        if {[regexp {values\("[^"]+"\)} $line] && $type in {min_clock_tree_path max_clock_tree_path}} {
-            set source [expr {$sense eq "negative_unate" ? [dict get {rise fall fall rise} $end] : $end}]
-            if {![dict exists $latency $port $source $end $type]} {
-                utl::error FLW 193 "no $source to $end latency of $port for its $type arc"
-            }
-            set value [dict get $latency $port $source $end $type]
-            regsub {values\("[^"]+"\)} $line "values(\"$value\")" line
-            lappend written [format "%s %s %s %s ps" $port $type $end $value]
-            incr edited
-        }
-    }
-    lappend lines_out $line
-}
-if {$edited == 0} {
-    utl::error FLW 194 "$view holds no clock tree path arc"
-}
-
-set handle [open $view w]
-puts -nonewline $handle [join $lines_out \n]
-close $handle
-foreach entry $written {
-    utl::info FLW 195 "clock tree path $entry"
 }
 
 # ----------------------------------------------------------------------------

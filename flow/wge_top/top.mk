@@ -117,28 +117,32 @@ clean-top:
 # ----------------------------------------------------------------------------
 
 TOP_VIEWS    := $(TOP)/views
-TOP_ABSTRACT := $(TOP)/6_final.odb $(TOP)/6_final.spef $(call src,flow/wge_top/abstract.tcl constraints/wge_top_func.sdc) $(SRAM_LIBS)
+TOP_ABSTRACT := $(TOP)/6_final.odb $(TOP)/6_final.spef $(SRAM_LIBS) \
+                $(call src,flow/wge_top/abstract.tcl flow/lib/model_arcs.tcl flow/lib/model_drive.tcl constraints/wge_top_func.sdc)
 
-# One session per corner, as for the tile
-$(TOP_VIEWS)/wge_top.lef $(TOP_VIEWS)/wge_top_ss.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ss.lib $(SS_LIBS)
+# One session per corner, as for the tile. Each writes a late and an early
+# view (flow/lib/model_arcs.tcl), beside the tool's own view (_tool.lib)
+# and the driving cell delays (_drive.tcl) that they were made from.
+$(TOP_VIEWS)/wge_top.lef $(TOP_VIEWS)/wge_top_ss.lib $(TOP_VIEWS)/wge_top_ss_early.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ss.lib $(SS_LIBS)
 	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
 	TOP_BUILD=$(TOP) STAGE=6_final CORNER=SS $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_ss.log
 
-$(TOP_VIEWS)/wge_top_ff.lib: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ff.lib $(FF_LIBS)
+$(TOP_VIEWS)/wge_top_ff.lib $(TOP_VIEWS)/wge_top_ff_early.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ff.lib $(FF_LIBS)
 	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
 	TOP_BUILD=$(TOP) STAGE=6_final CORNER=FF $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_ff.log
 
-$(TOP_VIEWS)/wge_top_tt.lib: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_tt.lib $(TT_LIBS)
+$(TOP_VIEWS)/wge_top_tt.lib $(TOP_VIEWS)/wge_top_tt_early.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_tt.lib $(TT_LIBS)
 	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
 	TOP_BUILD=$(TOP) STAGE=6_final CORNER=TT $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_tt.log
 
-top-views: $(addprefix $(TOP_VIEWS)/wge_top,.lef _ss.lib _ff.lib _tt.lib)
+TOP_VIEW_LIBS := _ss.lib _ss_early.lib _ff.lib _ff_early.lib _tt.lib _tt_early.lib
+top-views: $(addprefix $(TOP_VIEWS)/wge_top,.lef $(TOP_VIEW_LIBS))
 
 # Each level's folder holds its layout, views, netlist, parasitics,
 # constraints and pin order, named after the level
 HANDOFF      := build/handoff
 TILE_HANDOFF := $(addprefix $(HANDOFF)/wge_tile/wge_tile,.gds .lef _ss.lib _ff.lib _tt.lib .v .spef _func.sdc _shift.sdc .pins)
-TOP_HANDOFF  := $(addprefix $(HANDOFF)/wge_top/wge_top,.gds .lef _ss.lib _ff.lib _tt.lib .v .spef _func.sdc _shift.sdc .pins)
+TOP_HANDOFF  := $(addprefix $(HANDOFF)/wge_top/wge_top,.gds .lef $(TOP_VIEW_LIBS) .v .spef _func.sdc _shift.sdc .pins)
 
 $(addprefix $(HANDOFF)/wge_tile/wge_tile,.gds .v .spef): $(HANDOFF)/wge_tile/wge_tile.%: $(TILE)/6_final.%
 	@mkdir -p $(@D)
@@ -160,7 +164,7 @@ $(addprefix $(HANDOFF)/wge_top/wge_top,.gds .v .spef): $(HANDOFF)/wge_top/wge_to
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(HANDOFF)/wge_top/wge_top,.lef _ss.lib _ff.lib _tt.lib): $(HANDOFF)/wge_top/%: $(TOP_VIEWS)/%
+$(addprefix $(HANDOFF)/wge_top/wge_top,.lef $(TOP_VIEW_LIBS)): $(HANDOFF)/wge_top/%: $(TOP_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
