@@ -45,8 +45,13 @@ flop nearest to its own pin, and the tile's hop budgets take the neighbour
 skew of each corner (design specification, section 8.1: input ``-min`` of
 -70 ps at SS and TT, -50 ps at FF). The second (record "Second closure
 build: make signoff") also estimates the top's clock wires with M7's figures
-while the top's tree is built and trimmed. It is the build that ``make``
-gives at the current commit, and the hand-off comes from it. In both the
+while the top's tree is built and trimmed. A third (record "Third closure
+build: make signoff") changed only how the top's timing views are written
+(section 9); its databases equal the second's byte for byte (the SPEFs but
+for their date line), so every layout and timing figure of the second
+stands for it. The third is the build that ``make`` gives at the current
+commit: its whole runs give ``SIGNOFF PASS`` at both levels with
+``--release``, every project check passes, and the hand-off comes from it. In both the
 tile's stage figures equal those of the clean build; the top was built again
 from placement. Sections 3, 4, 5, 8, 9 and 10 give the second closure
 build's figures where it was read; the differences from the earlier builds
@@ -378,51 +383,80 @@ instance (``u_tile_r0_c0``) in the workload
 of the top. Power at SS and FF, power in mode ``shift`` with all clock gates
 open, dynamic drop and current density were not run.
 
-9 Known limits of the views
-===========================
+9 Timing views and their limits
+===============================
 
-The views that ``make handoff`` wrote from the second closure build have
-the following limits and properties.
+``make handoff`` writes two Liberty views of the top at each corner:
+``wge_top_<corner>.lib`` (late) and ``wge_top_<corner>_early.lib`` (early),
+for SS, FF and TT. Read the late view for max analysis and the early view for
+min analysis (OpenSTA: ``read_liberty -max`` and ``read_liberty -min``), and
+set a cell derate of 1.0 on ``wge_top`` (``set_timing_derate -early 1.0
+-cell_delay`` and ``-late 1.0`` on both views' cells): the arcs carry the
+block's own derates of 5% on cells and nets, which are those of the block's
+functional SDC. Record "Top timing views: late and early, with the block's
+derates" gives the method and its figures.
 
-* The Liberty views of the top carry mode ``func`` only (``scan_en`` at 0),
-  with no shift arcs. The tile's views carry the scan arcs as well, because
-  the top's shift mode needs them.
-* Each view was written in a session with one corner loaded, from the
-  functional SDC without ``set_driving_cell`` and ``set_load``.
-* Clock insertion: the clock tree path arcs of the top's views are rewritten
-  with the latencies of its own extracted timing. At SS the ``clk`` arcs
-  give 501.6 ps (minimum) to 626.2 ps (maximum) at rise, over 5,687 sinks
-  (the 5,670 registers and 17 macro clock pins), at FF 301.1 to 403.2 ps and
-  at TT 380.2 to 478.8 ps; ``ring_clk`` 139.5 to 163.0 ps at SS. ``make check-view-insertion`` finds
-  every view within 2 ps of the arrivals that it reads from the database,
-  at both levels and at SS, FF and TT. These arrivals are each level's own:
-  in the flat timing the tiles' registers arrive later (section 4.1).
-* The top's views do not carry the SDC's 10% derate of the SRAMs, because
-  ``write_timing_model`` drops derates. No arc of the top's views meets an
-  SRAM: no path runs from an input port to an SRAM input, or from an SRAM
-  clock to an output port, so the SRAMs' derate has no arc to reach.
-* The comparison of the top's models with its own timing
-  (``make check-model-compare``) fails its 5 ps tolerance. On the second
-  closure build, without derates, the inputs agree within 0.9 ps at FF and
-  7.4 ps at SS (the scan inputs' setup). Each output arc has one
-  clock-to-output table for early and late alike, written from the late
-  arrival, so the model reads output setup 2.7 to 6.5 ps and output hold
-  3.5 to 33.4 ps better than the top's own timing: a chip that closes hold
-  on these views must keep 35 ps of margin at the outputs.
-  ``write_timing_model`` has no option for an early model. The model does
-  not carry the 1000 ps bound from ``rst_n`` and ``ring_rst_n`` to their
-  synchronizers, nor the SDC's derates (inputs 14 to 49 ps better at SS
-  with them). The clean build's table is in the run record "Clean build:
-  make signoff", section 4; the second closure build's logs were read for
-  these figures and its counts stand in its record, section 4.
+* The views carry mode ``func`` only (``scan_en`` at 0), with no shift
+  arcs. The tile's views carry the scan arcs as well, because the top's
+  shift mode needs them.
+* Each view is written in a session with one corner loaded, from the
+  functional SDC without its port delays and ``set_load``.
+  ``write_timing_model`` gives the structure: ports, arcs, load axes and
+  output slews. Every delay and check value is then written again from the
+  top's own timing: the late view's clock-to-output from the latest arrival
+  and the early view's from the earliest, each with the derates; the setup
+  and hold checks at the inputs with the derates, in both views. Before it
+  writes, the script measures the same values as the tool does, without
+  derates, and stops unless every arc agrees with the tool's within
+  0.05 ps (0.000 ps at all three corners).
+* Clock pins: the arcs count from the view's pin, at the clock slew that
+  ``BUFx4_ASAP7_75t_R`` gives there (19.7 ps at SS), since the block was
+  closed with that driving cell. The timer puts that cell's delay on the
+  port's wires; the delay that it shows into the view's pin is taken out of
+  the arcs, because the chip counts its own driver. A much slower clock at
+  the pin lies outside what the views describe.
+* Resets: ``rst_n`` and ``ring_rst_n`` carry a setup arc against their
+  clocks that holds the data delay and the setup time of the first
+  synchronizer stage without the clock's latency, so that a bound of
+  1000 ps without clock latency, as in the block's SDC, reads the block's
+  own slack. The SDC sets no hold check on them.
+* Clock insertion: the clock tree path arcs take the latencies of the top's
+  own extracted timing, without derates, from the pin. At SS the ``clk``
+  arcs give 505.3 ps (minimum) to 631.7 ps (maximum) at rise, over 5,687
+  sinks (the 5,670 registers and 17 macro clock pins), at FF 302.7 to
+  405.5 ps and at TT 382.3 to 482.0 ps; ``ring_clk`` 143.4 to 168.7 ps at
+  SS. ``make check-view-insertion`` finds every view within 2 ps of the
+  arrivals that it reads from the database, at both levels and at SS, FF
+  and TT. These arrivals are each level's own: in the flat timing the
+  tiles' registers arrive later (section 4.1).
+* No arc of the top's views meets an SRAM: no path runs from an input port
+  to an SRAM input, or from an SRAM clock to an output port, so the SDC's
+  10% derate of the SRAMs has no arc to reach.
+* ``make check-model-compare`` times the views in a wrapper, with the
+  functional SDC's budgets moved by the reference register's arrival, and
+  sets each interface's worst setup and hold slack beside the top's own
+  timing at SS and FF: every interface agrees within 0.6 ps (tolerance
+  5 ps). The outputs' 0.6 ps is the output net, which the top's own timing
+  loads with its wire beside the SDC's 10 fF.
+* Output slews are ``write_timing_model``'s, without derates. The TT views
+  are not compared at their interfaces.
+* The tile's views, which the top's flow and sign-off read and which the
+  hand-off carries beside the tile's layout, are still
+  ``write_timing_model``'s: one clock-to-output table for early and late,
+  written from the late arrival, and check arcs without derates. Their
+  interfaces were not compared with the tile's own timing; their clock
+  insertion passes ``make check-view-insertion``. Inside the top, the hop
+  between tile and top is judged by flat timing of both netlists at SS and
+  FF (section 1), which does not read these views.
 
 10 Open items
 =============
 
 The tile's and the top's whole runs give ``SIGNOFF PASS`` with ``--release``
-in the second closure build (section 1). The items below are the project's
-own misses and limits; the first stands in ``signoff/pending`` (figures
-there), and the view limits of section 9 hold as well. Three misses of the
+in the third closure build (section 1), and every project check passes,
+the comparison of the top's views with its own timing among them.
+``signoff/pending`` is empty. The items below are the project's own limits,
+beside those of the views in section 9. Three misses of the
 clean build are closed by the closure builds: flat setup at SS (-20.0 ps on
 the first link of scan chain 13, now +4.8 ps), the edge pairs (78.2 ps at
 SS against a derivation of 70 ps, now held to the 90 ps that section 8.1 of
@@ -432,8 +466,8 @@ ps) and skew across both levels (110.4 ps at SS, now 95.7 ps).
 ==================  ======================================================================
 Item                State
 ==================  ======================================================================
-model_compare       the top's models miss the 5 ps tolerance at the outputs' hold and
-                    the reset bound (section 9)
+tile views          ``write_timing_model``'s form, read by the top's flow and sign-off
+                    (section 9); flat timing covers the hop
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW, where section
                     7.3 of the specification takes 3 mW in all (estimate)
 scan capture        no capture mode, and ``scan_en`` is not timed

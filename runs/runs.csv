@@ -82,3 +82,6 @@ closure_build_2,wge_top,3,5_1_grt,34065,82706.4,490.752 x 285.120,0.592,-45.4,-4
 closure_build_2,wge_top,3,5_route,34065,82706.4,490.752 x 285.120,0.592,10.1,0.0,-6.1,closure_build_2.rst,,
 closure_build_2,wge_top,3,5_eco,34651,82749.3,490.752 x 285.120,0.593,4.8,0.0,8.9,closure_build_2.rst,,
 closure_build_2,wge_top,3,6_final,34634,82749.3,490.752 x 285.120,0.593,4.8,0.0,8.9,closure_build_2.rst,,0
+timing_views,wge_top,3,views,,,,,,,,timing_views.rst,,
+closure_build_3,wge_tile,3,6_final,28703,3781.0,73.008 x 86.400,0.603,27.4,0.0,7.9,closure_build_3.rst,,0
+closure_build_3,wge_top,3,6_final,34634,82749.3,490.752 x 285.120,0.593,4.8,0.0,8.9,closure_build_3.rst,,0

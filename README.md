@@ -10,62 +10,66 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ![Routed top level](runs/wge_top_route.png)
 
-## Status: second closure build after release 1.0
+## Status: third closure build after release 1.0
 
-The figures below come from the second closure build described in
-`runs/closure_build_2.rst`: `make -j3 signoff` in a clean clone of commit
-154674d, started with `build/` empty and run to its end in one session
-(23:05 to 01:16 UTC). Release 1.0 (commit bec3e16, tag `v1.0`, section
-"Release 1.0") rests on the release build of `runs/release_build.rst`; the
-first closure build (`runs/closure_build.rst`) lies between them. The
-design is **not signed off**: the sign-off command passes at both levels and
-every project check passes but one, the comparison of the top's timing
-models with its own timing.
+The figures below come from the third closure build described in
+`runs/closure_build_3.rst`: `make -j3 signoff` in a clean clone of commit
+1e5d67f, started with `build/` empty and run to its end in one session
+(03:11 to 05:38 UTC). Its layout equals the second closure build's
+(`runs/closure_build_2.rst`); what changed are the top's timing views,
+which are now written in a late and an early view a corner with the block's
+derates (`runs/timing_views.rst`). Release 1.0 (commit bec3e16, tag `v1.0`,
+section "Release 1.0") rests on the release build of
+`runs/release_build.rst`. The design is **signed off**: the sign-off
+command gives `SIGNOFF PASS` at both levels with `--release`, every project
+check passes, and `make -j3 signoff` exited with status 0.
 
 - **Tile: signed off.** The target's whole run `signoff run
   signoff/wge_tile.toml --release` gives `SIGNOFF PASS wge_tile: 28 passed`
   at the locked outline of 73.008 x 86.4 um, with the hop budgets that
   section 8.1 of the specification derives from the measured neighbour skew
-  (`runs/wge_tile_closure2.txt`). Its stage figures equal release 1.0's.
-- **Top: sign-off command passes.** The target's whole run `signoff run
+  (`runs/wge_tile_closure3.txt`). Its stage figures equal release 1.0's.
+- **Top: signed off.** The target's whole run `signoff run
   signoff/wge_top.toml --release` gives `SIGNOFF PASS wge_top: 30 passed`:
   setup +4.8 ps at SS, hold +8.9 ps at FF, the die and goals met, DRC clean
-  on the drawn windows (`runs/wge_top_closure2.txt`).
-- **Project checks:** flat timing across both levels passes at SS and FF
-  (setup +4.8 ps at SS, hold +4.0 ps at FF), and skew across both levels
-  passes: 95.7 ps at SS and 89.5 ps at FF against 100 ps (110.4 ps at SS in
-  release 1.0). The edge pairs keep within the neighbour skew of the tile's
-  budgets (59.6 ps at SS against 90 ps). Scan shift, four-state, SLVT
-  share, the floorplan checks, view insertion and the abstract pass. The
-  top's timing models miss the model comparison's 5 ps tolerance, since
-  `write_timing_model` writes one clock-to-output table for early and late
-  alike, so `make signoff` ends with exit status 2 from its checks.
+  on the drawn windows (`runs/wge_top_closure3.txt`).
+- **Project checks: all pass.** Flat timing across both levels passes at SS
+  and FF (setup +4.8 ps at SS, hold +4.0 ps at FF), and skew across both
+  levels passes: 95.7 ps at SS and 89.5 ps at FF against 100 ps (110.4 ps
+  at SS in release 1.0). The edge pairs keep within the neighbour skew of
+  the tile's budgets (59.6 ps at SS against 90 ps). Scan shift, four-state,
+  SLVT share, the floorplan checks, view insertion, the abstract and the
+  comparison of the top's timing views with its own timing pass; the views
+  agree with the top's own timing within 0.6 ps at every interface, at SS
+  and FF.
 
-Every item still open stands in `signoff/pending` with its best figure and
-cause, and in the table below. The RTL is frozen as of commit cbb824d; an RTL
+`signoff/pending` is empty. The weaknesses that remain are listed under
+"Open work". The RTL is frozen as of commit cbb824d; an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit message.
 
 ## Targets and results
 
-Figures are from the second closure build (`runs/closure_build_2.rst`),
-unless the run column names another; release 1.0's are in
-`runs/release_build.rst` and the first closure build's in
-`runs/closure_build.rst`. Sign-off figures of both levels are in
+Figures are from the third closure build (`runs/closure_build_3.rst`),
+unless the run column names another; its layout, and so every layout figure,
+equals the second closure build's (`runs/closure_build_2.rst`). Release
+1.0's figures are in `runs/release_build.rst` and the first closure build's
+in `runs/closure_build.rst`. Sign-off figures of both levels are in
 `runs/signoff.csv`, whose top rows the second closure build wrote with a
-`--record` run (`runs/closure_build_2.rst`, section 3). SRAM paths and power rest on the SRAMs' typical-only
+`--record` run (`runs/closure_build_2.rst`, section 3), and against which
+the third closure build's whole runs compared their figures. SRAM paths and power rest on the SRAMs' typical-only
 views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run (`runs/wge_tile_closure2.txt`) |
-| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` (the earlier clean build's first run failed grid and ir, `runs/wge_top_clean_signoff.txt`) | top whole run (`runs/wge_top_closure2.txt`) |
+| Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run (`runs/wge_tile_closure3.txt`) |
+| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` (the earlier clean build's first run failed grid and ir, `runs/wge_top_clean_signoff.txt`) | top whole run (`runs/wge_top_closure3.txt`) |
 | Core clock, setup at SS with OCV | slack >= 0 at 1111 ps | tile +29.4 ps, top +4.8 ps, flat +4.8 ps (flat at FF +280.0 ps); release 1.0: flat -20.0 ps | whole runs, `make check-flat` |
 | Hold at every corner | slack >= 0 | tile +7.9 ps, top +8.9 ps at FF (+28.4 ps at SS, +18.5 ps at TT), flat +4.0 ps at FF and +28.4 ps at SS | same |
 | Clock skew across tiles and top | 100 ps | 95.7 ps at SS, 89.5 ps at FF (top alone 52.2 ps at SS, one tile 61.6 ps); release 1.0: 110.4 ps at SS | `make check-skew` |
 | Skew at the top's edge pairs (review finding R10) | the neighbour skew of the tile's hop budgets, 90 ps at SS and 70 ps at FF (specification, section 8.1; the plan's 30 ps was not reached) | 59.6 ps at SS (67 of 403 pairs over 30 ps), 54.5 ps at FF (47 over 30 ps) | `make check-skew` |
 | Scan shift through every chain, top | shift out after the chain length | pass: 16 chains (12 of 3,486, 3 of 1,882, one of 132), 3,558 shift cycles | `make check-scan-top` |
-| Timing views against their databases | clock insertion within 2 ps; interfaces within 5 ps | insertion passes at both levels and three corners; the interface comparison misses (output hold up to 33.4 ps, the reset bound) | `make check-view-insertion check-model-compare` (missed) |
+| Timing views against their databases | clock insertion within 2 ps; interfaces within 5 ps | insertion within 0.0 ps at both levels and three corners; the top's late and early views within 0.6 ps at every interface at SS and FF (before, with `write_timing_model`'s views: output hold up to 31.7 ps and input checks up to 48.6 ps better, the reset bound 150.5 ps) | `make check-view-insertion check-model-compare`, `runs/timing_views.rst` |
 | SLVT share | at most 25% a level | 0% at both levels | `make check-slvt` |
 | Floorplan: channels, pin alignment, pin edges, straps | all | 79 checks pass | `make top-check` |
 | Tile outline | at most 6,310 um2 | 73.008 x 86.4 um, 6,307.9 um2 | tile whole run (`goals`) |
@@ -84,12 +88,22 @@ views and are estimates.
 
 ## Open work
 
-Each open item stands in `signoff/pending`. Besides those rows:
+`signoff/pending` is empty. Weaknesses that stay, each written in the
+records:
 
-- The top's timing models are written by `write_timing_model`, whose limits
-  (one clock-to-output per arc, no reset recovery groups) make the model
-  comparison `make check-model-compare` miss; see `doc/integration.rst`,
-  section 9.
+- The top's setup margin is +4.8 ps at SS (`u_fold.overwrite_reg` to
+  `fold_done_reg`), and flat hold at FF +4.0 ps on a tile scan input.
+- The edge pairs between the top's and the tiles' registers reach 59.6 ps at
+  SS and 54.5 ps at FF: within the neighbour skew that the tile's budgets
+  allow (specification, section 8.1), not within the plan's 30 ps.
+- Skew across both levels is 89.5 ps at FF (95.7 ps at SS); why the two
+  levels' trees scale so differently from SS to FF was not examined.
+- The tile's timing views keep `write_timing_model`'s form (one
+  clock-to-output table for early and late, no derates in the check arcs);
+  the top's flow and sign-off read them, and flat timing of both netlists
+  judges the hop (`doc/integration.rst`, section 9).
+- Power at SS and FF, shift power, dynamic drop and current density were
+  not run; SRAM power is an estimate.
 
 ## Use
 
@@ -100,13 +114,13 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (13.5 min from a clean clone at commit d75d01f) |
+| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (15.2 min from a clean clone at commit 1e5d67f, at `nice 10` beside a build) |
 | `make model-test` | reference model against hand-worked cases and numpy vectors |
 | `make lanes` | tile synthesis at one, two and three lanes |
 | `make tile` | tile to GDS, LEF and timing views |
 | `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the repair round on the routed database, fill and extraction |
 | `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
-| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 11 min from a clean clone at commit 154674d) |
+| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 27 min from a clean clone at commit 1e5d67f, exit status 0) |
 | `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-view-insertion check-model-compare check-abstract` | the project's own checks |
 
 Build output goes to `build/`, which can be a link to a scratch folder. The
@@ -123,7 +137,8 @@ nothing that is current.
 |---|---|
 | `<level>.gds` | layout (the top's holds the tiles' layout; the kit has no SRAM layout, so the SRAM cells are empty) |
 | `<level>.lef` | abstract; the top's leaves the notch free on every layer |
-| `<level>_ss.lib`, `_ff.lib`, `_tt.lib` | timing models, each written in a session with one corner loaded, from the functional SDC without driving cell and load |
+| `<level>_ss.lib`, `_ff.lib`, `_tt.lib` | timing models, each written in a session with one corner loaded; the top's are its late views |
+| `wge_top_ss_early.lib`, `_ff_early.lib`, `_tt_early.lib` | the top's early views, for min analysis; the top's views carry its derates, so the chip sets a cell derate of 1.0 on `wge_top` (`doc/integration.rst`, section 9) |
 | `<level>.v`, `<level>.spef` | routed netlist and extracted parasitics |
 | `<level>_func.sdc`, `<level>_shift.sdc` | constraints of modes `func` and `shift` |
 | `<level>.pins` | pin order: pin, edge, layer, position and track |
@@ -145,15 +160,21 @@ resets, scan, power, the limits of the views and every open item.
   (`runs/closure_build.rst`) puts both on record from a clean checkout of
   commit e8099fe. The top's flow then took M7's figures for its clock wire
   estimates, and the second closure build (`runs/closure_build_2.rst`, a
-  clean checkout of commit 154674d) puts that on record; the status and the
-  table above take its figures, and `make` at the current commit builds it.
+  clean checkout of commit 154674d) puts that on record. The top's timing
+  views were then written again as late and early views with the block's
+  derates (`runs/timing_views.rst`), and the third closure build
+  (`runs/closure_build_3.rst`, a clean checkout of commit 1e5d67f) puts the
+  whole design on record with every run and check passing; the status and
+  the table above take its figures, and `make` at the current commit builds
+  it.
 - `make -j3 signoff` builds both levels to GDS, writes the hand-off, runs the
   sign-off command on each level with `--release` and, beside the top's
   run, the project checks; `make handoff` writes the hand-off alone.
 - Release runs: `SIGNOFF PASS wge_tile: 28 passed` and `SIGNOFF PASS wge_top:
   30 passed`, each with its figures equal to `runs/signoff.csv` as it stood
-  at the release (`runs/wge_tile_release.txt`, `runs/wge_top_release.txt`). The project
-  checks listed above stay open, so the design is not signed off.
+  at the release (`runs/wge_tile_release.txt`, `runs/wge_top_release.txt`).
+  At release 1.0 some project checks stayed open, so release 1.0 was not
+  signed off; the third closure build, after it, is (section "Status").
 
 ## Repository
 
