@@ -147,6 +147,26 @@ nothing that is current.
 and abstract, pins, layers and supplies, IR-drop share, clocks, port budgets,
 resets, scan, power, the limits of the views and every open item.
 
+## Release 1.1
+
+- The first signed-off release: the commit that adds this section, tag
+  `v1.1`. Its databases, views and figures come from the third closure
+  build, `make -j3 signoff` in a clean clone of commit 1e5d67f
+  (`runs/closure_build_3.rst`); the commits after 1e5d67f change only
+  records and documents, none of them a build input.
+- Release runs, made by that build: `SIGNOFF PASS wge_tile: 28 passed` and
+  `SIGNOFF PASS wge_top: 30 passed`, both with `--release` and with their
+  figures equal to `runs/signoff.csv` (`runs/wge_tile_closure3.txt`,
+  `runs/wge_top_closure3.txt`); every project check passes.
+- Against release 1.0: flat timing across both levels passes (setup at SS
+  -20.0 -> +4.8 ps), skew across both levels passes (110.4 -> 95.7 ps at
+  SS), the tile's hop budgets follow the measured neighbour skew, the top's
+  clock wires are estimated with M7's figures, and the top's timing views are
+  late and early views with the block's derates, which the model comparison
+  passes. The hand-off adds the top's early views.
+- `make -j3 signoff` builds it all from the committed files; `make handoff`
+  writes the hand-off alone.
+
 ## Release 1.0
 
 - Commit: bec3e16, tag `v1.0`. Its databases, views and figures come from
