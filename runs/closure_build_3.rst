@@ -103,13 +103,43 @@ The model comparison passes for the first time. Its table equals the one of
 build's database, and the views written in this build equal those of that
 record byte for byte.
 
-5 Open
+5 Why the skew across both levels grows from SS to FF
+----------------------------------------------------
+
+The second closure build left this unexamined. On this build's databases,
+each level alone (its own SDC, extracted wires, without derates), the
+capture clock path to 26 registers drawn evenly from the register list was
+split into cell delay (lines of output pins) and wire delay (lines of input
+pins) from ``report_checks -format full_clock_expanded -fields
+{input_pins}`` (``scripts/clock_split.tcl``, run by hand for both levels at
+SS and FF; it is not part of ``make``).
+
+===========================  ==============  ==============  =======
+Per register (ps)            SS              FF              FF / SS
+===========================  ==============  ==============  =======
+tile: cells / wires          282.7 / 35.1    143.9 / 22.1    0.51 / 0.63
+top: cells / wires           483.4 / 88.0    278.9 / 86.0    0.58 / 0.98
+===========================  ==============  ==============  =======
+
+The tile's tree is built of RVT buffers (157 ``BUFx12_ASAP7_75t_R`` stages
+on these paths), the top's of LVT ones (202 ``BUFx4_ASAP7_75t_L`` delay
+stages, 105 ``BUFx16f_ASAP7_75t_L``, 99 ``BUFx12_ASAP7_75t_L``): each
+level's settings name its clock buffers, RVT in the tile's
+(``flow/wge_tile/setup.tcl``) and LVT in the top's
+(``flow/wge_top/setup.tcl``). RVT cells lose about half their delay from SS to FF, LVT cells about
+40%, and the top's wires, one set of RC rules for both corners, keep
+theirs. The tile registers' mean therefore falls from 7.5 ps after the
+top's at SS to 19.8 ps before it at FF, which widens the spread across both
+levels at FF. Building both trees of one threshold voltage would make them
+track across corners; it was not tried.
+
+6 Open
 ------
 
 Every whole run and every project check passes, and the pending list is
 empty. The weaknesses that stay are those of the second closure build: the
 top's setup margin of +4.8 ps at SS and flat hold of +4.0 ps at FF, the edge
 pairs above the plan's 30 ps (within the tile's budgets), skew across both
-levels of 89.5 ps at FF with its scaling from SS not examined, and the
+levels of 89.5 ps at FF (its cause in section 5), and the
 tile's views in ``write_timing_model``'s form (``runs/timing_views.rst``,
 section 7).

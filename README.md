@@ -96,8 +96,11 @@ records:
 - The edge pairs between the top's and the tiles' registers reach 59.6 ps at
   SS and 54.5 ps at FF: within the neighbour skew that the tile's budgets
   allow (specification, section 8.1), not within the plan's 30 ps.
-- Skew across both levels is 89.5 ps at FF (95.7 ps at SS); why the two
-  levels' trees scale so differently from SS to FF was not examined.
+- Skew across both levels is 89.5 ps at FF (95.7 ps at SS). The two
+  levels' trees scale differently from SS to FF: the tile's clock buffers
+  are RVT and lose about half their delay, the top's are LVT and lose about
+  40%, and the top's wires keep theirs (`runs/closure_build_3.rst`,
+  section 5). One threshold voltage for both trees was not tried.
 - The tile's timing views keep `write_timing_model`'s form (one
   clock-to-output table for early and late, no derates in the check arcs);
   the top's flow and sign-off read them, and flat timing of both netlists
