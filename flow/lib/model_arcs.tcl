@@ -403,7 +403,11 @@ proc model_arcs::make_views {corner view_sdc library cell late_file early_file} 
     source $drive_file
 
     # Every input but the clocks starts at time zero of a clock of its own,
-    # so that its ends are timed as write_timing_model times them
+    # so that its ends are timed as write_timing_model times them. Its period
+    # of 1 ps divides every clock's, so the timer finds a common period with
+    # each (a 1000 ps clock gave a thousand STA-1010 warnings a view); the
+    # margins do not depend on the edges' relation, whose offset the
+    # procedures take out.
     set clock_port_names [dict keys [clock_ports]]
     set inputs {}
     foreach port [all_inputs] {
@@ -411,7 +415,7 @@ proc model_arcs::make_views {corner view_sdc library cell late_file early_file} 
             lappend inputs $port
         }
     }
-    create_clock -name $virtual -period 1000
+    create_clock -name $virtual -period 1
     set_input_delay 0 -clock $virtual $inputs
 
     # With the block's derates
