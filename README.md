@@ -169,6 +169,11 @@ resets, scan, power, the limits of the views and every open item.
   passes. The hand-off adds the top's early views.
 - `make -j3 signoff` builds it all from the committed files; `make handoff`
   writes the hand-off alone.
+- After the tag, commit 1727f72 gave the virtual input clock of the view
+  writing (`flow/lib/model_arcs.tcl`) a period of 1 ps, which removes 1,001
+  timer warnings from each view's log; the views written with it from the
+  third closure build's databases at SS, FF and TT are byte for byte equal
+  to the released ones.
 
 ## Release 1.0
 
