@@ -271,3 +271,32 @@ signoff: signoff-tile signoff-top signoff-checks
 	@! grep -qv '^0$$' build/signoff/wge_tile.status build/signoff/wge_top.status build/signoff/checks.status
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
+
+# ----------------------------------------------------------------------------
+# Power and static IR drop at SS and FF
+# ----------------------------------------------------------------------------
+
+# Sign-off judges power and IR drop at TT. These runs of the command measure
+# both at SS and FF on the same workload and databases: the tile first, then
+# the top with each tile counted at the tile's power at that corner
+# (scripts/power_corner.py writes the top's configuration). Each run's exit
+# status is kept beside its report, and the target fails if any run failed.
+# make -j2 power-corners runs both corners side by side.
+POWER_CORNERS    := SS FF
+POWER_CORNER_JOBS ?= 4
+
+power-corners: $(addprefix power-corner-,$(POWER_CORNERS))
+	@for corner in $(POWER_CORNERS); do for level in wge_tile wge_top; do \
+	  echo "$$level at $$corner: exit status $$(cat build/signoff/$${level}_$$corner.status)"; done; done
+	@! grep -qv '^0$$' $(foreach c,$(POWER_CORNERS),build/signoff/wge_tile_$(c).status build/signoff/wge_top_$(c).status)
+
+$(addprefix power-corner-,$(POWER_CORNERS)): power-corner-%: tile top-final
+	@mkdir -p build/signoff
+	status=0; $(SIGNOFF) run signoff/wge_tile_corner.toml -D corner=$* --only power,ir -j $(POWER_CORNER_JOBS) \
+	  --out build/signoff/wge_tile_$* || status=$$?; echo $$status > build/signoff/wge_tile_$*.status
+	rm -f build/signoff/wge_top_$*.toml
+	status=0; python3 scripts/power_corner.py $* build/signoff/wge_tile_$*/report.json build/signoff/wge_top_$*.toml && \
+	  $(SIGNOFF) run build/signoff/wge_top_$*.toml --only power,ir -j $(POWER_CORNER_JOBS) \
+	  --out build/signoff/wge_top_$* || status=$$?; echo $$status > build/signoff/wge_top_$*.status
+
+.PHONY: power-corners $(addprefix power-corner-,$(POWER_CORNERS))

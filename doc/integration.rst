@@ -178,13 +178,21 @@ The drop at TT (0.70 V) on the workload power is listed below.
 =====  ================  ================  ==================  ==========
 Level  VDD               VSS               Fed at              Run
 =====  ================  ================  ==================  ==========
-tile   0.28% (1.94 mV)   0.26% (1.82 mV)   51 M6 shapes a net  tile run
-top    1.48% (10.4 mV)   1.45% (10.1 mV)   23 M9 shapes a net  second
+tile   0.31% (2.15 mV)   0.31% (2.16 mV)   48 M6 shapes a net  third
+                                                               closure
+                                                               build
+top    1.48% (10.4 mV)   1.45% (10.1 mV)   23 M9 shapes a net  third
                                                                closure
                                                                build
 =====  ================  ================  ==================  ==========
 
-The two levels add to at most 1.76% on VDD and 1.71% on VSS. The ``[power]``
+The two levels add to at most 1.79% on VDD and 1.76% on VSS at TT. The same
+checks of the sign-off command run at SS and FF (``make power-corners``,
+``runs/power_corners.rst``) read, in the top, 1.55% on VDD at SS (0.63 V) and
+1.60% at FF (0.77 V), where the power is 1.26 times that at TT; with the
+tile's 0.33% the two levels add to at most 1.93% at FF, within the 3% of the
+budget. These figures rest on the SRAMs' typical-only views and are
+estimates. The ``[power]``
 table of ``signoff/wge_top.toml`` names no sources, so the run holds all 23 M9
 pin shapes of each net at the ideal supply. The chip grid must therefore
 connect all M9 straps of both nets and hold them at the supply. In the
@@ -377,11 +385,25 @@ five SRAMs, Liberty (estimate)        12.77       second closure build, whole ru
 top with its tiles                    192.9       second closure build, whole run
 ====================================  ==========  ====================================
 
+At SS and FF the sign-off command's power check, run alone on the same
+databases and workload (``make power-corners``, ``runs/power_corners.rst``),
+reads the following, with each tile counted at its own power at that corner.
+The SRAMs' views are typical only, so their share is the same at every
+corner and the top's figures are estimates.
+
+====================================  ==========  ==========  ==========
+Figure (mW)                           SS          TT          FF
+====================================  ==========  ==========  ==========
+one tile                              9.995       12.64       16.53
+standard cells of the top             10.81       13.45       17.62
+top with its tiles (estimate)         158.5       192.9       243.8
+====================================  ==========  ==========  ==========
+
 In the top's analysis each tile draws the tile run's power at its pins, and
 each SRAM its Liberty power plus 3.0 mW. The tile figure comes from one
 instance (``u_tile_r0_c0``) in the workload
-of the top. Power at SS and FF, power in mode ``shift`` with all clock gates
-open, dynamic drop and current density were not run.
+of the top. Power in mode ``shift`` with all clock gates open, dynamic drop
+and current density were not run.
 
 9 Timing views and their limits
 ===============================
@@ -471,7 +493,7 @@ tile views          ``write_timing_model``'s form, read by the top's flow and si
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW, where section
                     7.3 of the specification takes 3 mW in all (estimate)
 scan capture        no capture mode, and ``scan_en`` is not timed
-not run             power at SS and FF, shift power, dynamic drop, current density
+not run             shift power, dynamic drop, current density
 ==================  ======================================================================
 
 The flow's own grid analysis of the clean build, with the timer's default

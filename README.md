@@ -76,6 +76,7 @@ views and are estimates.
 | Top outline | at most 141,000 um2 | 490.752 x 285.12 um, 139,923 um2 | top whole run (`goals`) |
 | Tile setup at SS / hold | slack >= 0 at 1111 ps | +29.4 ps / +7.9 ps | tile whole run |
 | Power at TT, workload | none | tile 12.64 mW; top with its tiles 192.9 mW (estimate: SRAM views typical only) | whole runs |
+| Power and static IR drop at SS and FF | IR drop: top 2%, tile 1% (shares of the 3%) | power: tile 9.995 / 16.53 mW, top with its tiles 158.5 / 243.8 mW (estimates); top drop 1.55% / 1.60% on VDD, tile 0.30% / 0.33% | `make power-corners` (`runs/power_corners.rst`) |
 | Port skew / clock slew at the top | 55.6 ps / 60 ps | 24.8 ps / 50.7 ps | top whole run |
 | Tile size | 52,000 cells | 28,703 placed cells without fill (956 of them taps) | tile `6_final` |
 | Top size (own cells) | 30,000 | 18,872 at synthesis; 34,634 placed without fill; with the twelve tiles 379,070 placed, against the requirements' 327,000 | top synthesis and `6_final` |
@@ -105,8 +106,9 @@ records:
   clock-to-output table for early and late, no derates in the check arcs);
   the top's flow and sign-off read them, and flat timing of both netlists
   judges the hop (`doc/integration.rst`, section 9).
-- Power at SS and FF, shift power, dynamic drop and current density were
-  not run; SRAM power is an estimate.
+- Shift power, dynamic drop and current density were not run; SRAM power
+  is an estimate (the command reads the SRAMs' typical view at SS and FF
+  too, `runs/power_corners.rst`).
 
 ## Use
 
@@ -124,6 +126,7 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 | `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the repair round on the routed database, fill and extraction |
 | `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
 | `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 27 min from a clean clone at commit 1e5d67f, exit status 0) |
+| `make -j2 power-corners` | the command's power and IR checks alone at SS and FF on the routed databases, each tile counted at its own power at that corner (`runs/power_corners.rst`) |
 | `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-view-insertion check-model-compare check-abstract` | the project's own checks |
 
 Build output goes to `build/`, which can be a link to a scratch folder. The
