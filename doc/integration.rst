@@ -403,7 +403,9 @@ In the top's analysis each tile draws the tile run's power at its pins, and
 each SRAM its Liberty power plus 3.0 mW. The tile figure comes from one
 instance (``u_tile_r0_c0``) in the workload
 of the top. Power in mode ``shift`` with all clock gates open, dynamic drop
-and current density were not run.
+and current density were not run; the kit's technology LEF gives no current
+density limit (no ``DCCURRENTDENSITY``) to check the command's segment
+currents against.
 
 9 Timing views and their limits
 ===============================

@@ -91,3 +91,6 @@ rises about twelve times from TT to SS at both levels.
 ---------
 
 Power in mode ``shift``, dynamic drop and current density were not run.
+The kit's technology LEF has no ``DCCURRENTDENSITY`` or
+``ACCURRENTDENSITY`` statement, so there is no current limit to judge the
+segment currents of ``ir/VDD.current.csv`` against.

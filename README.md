@@ -106,8 +106,9 @@ records:
   clock-to-output table for early and late, no derates in the check arcs);
   the top's flow and sign-off read them, and flat timing of both netlists
   judges the hop (`doc/integration.rst`, section 9).
-- Shift power, dynamic drop and current density were not run; SRAM power
-  is an estimate (the command reads the SRAMs' typical view at SS and FF
+- Shift power, dynamic drop and current density were not run (the kit's
+  technology LEF gives no current density limit to check against); SRAM
+  power is an estimate (the command reads the SRAMs' typical view at SS and FF
   too, `runs/power_corners.rst`).
 
 ## Use
