@@ -15,52 +15,49 @@ core clock ``clk`` runs at 900 MHz and the register ring at 100 MHz on
 ``ring_clk``. Ports and behaviour are given in the interface specification,
 and structure and budgets in the design specification.
 
-Every layout figure below comes from the clean build (``make signoff``,
-record "Clean build: make signoff"), unless its row names another run. The
-release build of release 1.0 (record "Release build: make signoff") ran
-``make signoff`` again from a clean checkout, and its routed netlists, DEFs
-and extracted parasitics equal those of the clean build with its finish
-stage run again, byte for byte but for the SPEF date line; every figure
-read from both is equal. The runs are listed in the following table.
+The hand-off comes from the third closure build (record "Third closure
+build: make signoff"), which is the build that ``make`` gives at the current
+commit. Its whole runs give ``SIGNOFF PASS`` at both levels with
+``--release``, and every project check passes. Its databases equal those of
+the second closure build (record "Second closure build: make signoff") byte
+for byte, the SPEFs but for their date line, so a figure read on either
+stands for both. Every figure below is from these two builds unless its row
+or sentence names another run. The runs are listed in the following table.
 
-=================  ====================================================  ======================================
-Run                Contents                                              Record
-=================  ====================================================  ======================================
-release build      ``make signoff`` from a clean checkout: both levels   Release build: make signoff; tile and
-                   to GDS, the hand-off, the whole runs with             top release verdict lines
-                   ``--release`` (``SIGNOFF PASS`` at both levels) and
-                   the project checks
-tile run           whole sign-off run of the tile, ``SIGNOFF PASS``,     Release build: make signoff; tile
-                   with ``--release`` in the release build               release verdict lines
-clean top          the top of the clean build (RTL cbb824d, flow         Clean build: make signoff
-                   5a36da0), its flow reports and the project checks
-                   on it
-third pass         third routed top and its whole sign-off run           wge_top third pass and whole sign-off
-=================  ====================================================  ======================================
+======================  ===================================================  ====================================
+Run                     Contents                                             Record
+======================  ===================================================  ====================================
+third closure build     ``make signoff`` from a clean checkout: both levels  Third closure build: make signoff
+                        to GDS, the hand-off, the whole runs with
+                        ``--release`` and the project checks; the top's
+                        timing views in late and early form (section 9)
+second closure build    the same at the commit before the views changed;     Second closure build: make signoff
+                        the figures of sections 4, 5 and 8 were read on it
+tile run                whole sign-off run of the tile with ``--release``,   Third closure build: make signoff;
+                        ``SIGNOFF PASS``, in the third closure build         tile verdict lines
+power corners           the command's power and IR checks alone at SS and    Power and static IR drop at SS and FF
+                        FF on the same databases (sections 3 and 8)
+first closure build     ``make signoff`` with the new scan stitch and the    Closure build: make signoff
+                        tile's hop budgets
+release build           release 1.0                                          Release build: make signoff
+clean build             the first ``make signoff`` from a clean checkout     Clean build: make signoff
+third pass              third routed top of the first full pass and its      wge_top third pass and whole sign-off
+                        whole sign-off run
+======================  ===================================================  ====================================
 
-After release 1.0 two closure builds ran ``make signoff`` from a clean
-checkout of a later flow. The first (record "Closure build: make signoff")
-took two changes: the top's scan stitch lets each chain end first take the
-flop nearest to its own pin, and the tile's hop budgets take the neighbour
-skew of each corner (design specification, section 8.1: input ``-min`` of
--70 ps at SS and TT, -50 ps at FF). The second (record "Second closure
-build: make signoff") also estimates the top's clock wires with M7's figures
-while the top's tree is built and trimmed. A third (record "Third closure
-build: make signoff") changed only how the top's timing views are written
-(section 9); its databases equal the second's byte for byte (the SPEFs but
-for their date line), so every layout and timing figure of the second
-stands for it. The third is the build that ``make`` gives at the current
-commit: its whole runs give ``SIGNOFF PASS`` at both levels with
-``--release``, every project check passes, and the hand-off comes from it. In both the
-tile's stage figures equal those of the clean build; the top was built again
-from placement. Sections 3, 4, 5, 8, 9 and 10 give the second closure
-build's figures where it was read; the differences from the earlier builds
-are listed below. Every other figure is the clean build's, and was not read
-again on the closure builds.
+The first closure build took two changes after release 1.0. The top's scan
+stitch lets each chain end first take the flop nearest to its own pin, and
+the tile's hop budgets take the neighbour skew of each corner (design
+specification, section 8.1: input ``-min`` of -70 ps at SS and TT, -50 ps at
+FF). The second closure build also estimates the top's clock wires with M7's
+figures while the top's tree is built and trimmed, and the third changed
+only how the top's timing views are written. In all three the tile's stage
+figures equal those of the clean build, and the top was built again from
+placement. The main figures of the earlier builds are compared below.
 
 ==================================  ================  ================  ================
-Figure                              clean build       closure build     second closure
-                                                                        build
+Figure                              clean build       closure build     second and third
+                                                                        closure builds
 ==================================  ================  ================  ================
 flat setup at SS / FF (ps)          -20.0 / +171.9    +4.7 / +272.6     +4.8 / +280.0
 flat hold at SS / FF (ps)           +11.8 / +4.0      +15.8 / +3.5      +28.4 / +4.0
@@ -93,7 +90,7 @@ on a grid of 0.432 um in x and 2.16 um in y.
 Figure  Outline (um)
 ======  ======================================
 tile    73.008 x 86.4 (6,307.9 um2)
-top     490.752 x 285.12 (139,922 um2)
+top     490.752 x 285.12 (139,923 um2)
 notch   x below 122.688 and y above 190.08
 ======  ======================================
 
@@ -123,9 +120,9 @@ for that reason.
 Pins sit on every fourth track, 0.192 um apart, with shapes 0.192 um deep.
 Positions in the following table run along the edge from the south or west
 corner, and tracks count the layer's tracks across that edge from the
-block's first track, from the pin order that ``make handoff`` wrote from the
-clean build (``wge_top.pins``: 410 top pins; ``wge_tile.pins``: 217 tile
-pins).
+block's first track, from the pin order that ``make handoff`` wrote in the
+third closure build (``wge_top.pins``: 410 top pins; ``wge_tile.pins``: 217
+tile pins).
 
 ================================================  =====  =====  ====================  ============
 Pins                                              Edge   Layer  Position (um)         Tracks
@@ -150,8 +147,8 @@ westmost.
 --------------------------
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The
-tile routes M1 to M6. The supply pins of the clean build are listed in the
-following table (the LEF abstracts of the hand-off).
+tile routes M1 to M6. The supply pins are listed in the following table,
+from the LEF abstracts of the third closure build's hand-off.
 
 =====  =====  ====================================================================
 Level  Layer  Supply pins
@@ -186,18 +183,19 @@ top    1.48% (10.4 mV)   1.45% (10.1 mV)   23 M9 shapes a net  third
                                                                build
 =====  ================  ================  ==================  ==========
 
-The two levels add to at most 1.79% on VDD and 1.76% on VSS at TT. The same
-checks of the sign-off command run at SS and FF (``make power-corners``,
-``runs/power_corners.rst``) read, in the top, 1.55% on VDD at SS (0.63 V) and
-1.60% at FF (0.77 V), where the power is 1.26 times that at TT; with the
-tile's 0.33% the two levels add to at most 1.93% at FF, within the 3% of the
-budget. These figures rest on the SRAMs' typical-only views and are
-estimates. The ``[power]``
-table of ``signoff/wge_top.toml`` names no sources, so the run holds all 23 M9
-pin shapes of each net at the ideal supply. The chip grid must therefore
-connect all M9 straps of both nets and hold them at the supply. In the
-analysis of the top each tile draws the power of the tile run at its M6 pins,
-and each SRAM its Liberty power plus 3.0 mW.
+The two levels add to at most 1.79% on VDD and 1.76% on VSS at TT. The
+``[power]`` table of ``signoff/wge_top.toml`` names no sources, so the run
+holds all 23 M9 pin shapes of each net at the ideal supply. The chip grid
+must therefore connect all M9 straps of both nets and hold them at the
+supply. In the analysis of the top each tile draws the power of the tile run
+at its M6 pins, and each SRAM its Liberty power plus 3.0 mW.
+
+The same checks of the sign-off command, run at SS and FF (``make
+power-corners``, record "Power and static IR drop at SS and FF"), read
+1.55% on VDD in the top at SS (0.63 V) and 1.60% at FF (0.77 V), where the
+power is 1.26 times that at TT. With the tile's 0.33% the two levels add to
+at most 1.93% at FF, within the 3% budget. These figures rest on the SRAMs'
+typical-only views and are estimates.
 
 4 Clocks
 ========
@@ -336,7 +334,7 @@ master are the following.
 ======
 
 All flip-flops are scan flip-flops. Mode ``shift`` holds ``scan_en`` at 1
-with both clocks at 100 MHz. The chains of the clean build are listed below
+with both clocks at 100 MHz. The chains are listed below
 (``build/wge_top/scan_chains.txt`` and ``build/wge_tile/scan_chains.txt``).
 
 ===========  ========  ======================================================  ======
@@ -353,7 +351,7 @@ tile 0 to 3  clk       registers of one tile, west edge to east edge           8
 chain inverts at each link except at the stage flops, whose output passes an
 inverter. A full load of chains 0 to 11 takes 3,486 shift cycles, 34.86 us at
 100 MHz. ``make check-scan-tile`` and ``make check-scan-top`` shift through
-every chain and pass (clean build).
+every chain and pass in the third closure build.
 
 ``scan_en`` enters at the south edge. A buffer at the south margin beside
 the port drives two spines, one up the feed channel and one up the east
@@ -379,17 +377,17 @@ so each figure that includes them is an estimate.
 ====================================  ==========  ====================================
 Figure                                Power (mW)  Run
 ====================================  ==========  ====================================
-one tile                              12.64       tile run              
-standard cells of the top             13.45       second closure build, whole run
-five SRAMs, Liberty (estimate)        12.77       second closure build, whole run
-top with its tiles                    192.9       second closure build, whole run
+one tile                              12.64       tile run
+standard cells of the top             13.45       third closure build, whole run
+five SRAMs, Liberty (estimate)        12.77       third closure build, whole run
+top with its tiles                    192.9       third closure build, whole run
 ====================================  ==========  ====================================
 
 At SS and FF the sign-off command's power check, run alone on the same
-databases and workload (``make power-corners``, ``runs/power_corners.rst``),
-reads the following, with each tile counted at its own power at that corner.
-The SRAMs' views are typical only, so their share is the same at every
-corner and the top's figures are estimates.
+databases and workload (``make power-corners``, record "Power and static IR
+drop at SS and FF"), reads the following, with each tile counted at its own
+power at that corner. The SRAMs' views are typical only, so their share is
+the same at every corner and the top's figures are estimates.
 
 ====================================  ==========  ==========  ==========
 Figure (mW)                           SS          TT          FF
@@ -492,8 +490,8 @@ Item                State
 ==================  ======================================================================
 tile views          ``write_timing_model``'s form, read by the top's flow and sign-off
                     (section 9); flat timing covers the hop
-SRAM power          each SRAM counts at its Liberty power plus 3.0 mW, where section
-                    7.3 of the specification takes 3 mW in all (estimate)
+SRAM power          each SRAM counts at its Liberty power plus 3.0 mW (estimate), and its
+                    typical view is read at SS and FF too
 scan capture        no capture mode, and ``scan_en`` is not timed
 not run             shift power, dynamic drop, current density
 ==================  ======================================================================

@@ -35,9 +35,9 @@ tile       ``wge_tile``  12         28,703 placed                  52,000
 top        ``wge_top``   1          18,872 own, at synthesis       30,000
 =========  ============  =========  =============================  ==================
 
-Twelve tiles hold 344,436 placed cells and the top 34,698 of its own (27,341
-logic, buffer and clock cells and 7,357 taps, without fill), 379,134 in all,
-against the 327,000 of the first estimate.
+In the third closure build the twelve tiles hold 344,436 placed cells and the
+top 34,634 of its own (27,277 logic, buffer and clock cells and 7,357 taps,
+without fill), 379,070 in all, against the 327,000 of the first estimate.
 
 2 Arithmetic
 ============
@@ -273,11 +273,13 @@ M9.
 ---------
 
 The static IR-drop limit of 3% per rail is shared as 1% in the tile and 2% in
-the top, because the drops of the two levels add. Each SRAM is taken at 3 mW
-(an estimate; its Liberty gives 2.6 mW when clocked every cycle). The top's
-analysis loads each tile with the power of the tile's own workload run, drawn
-at the tile's M6 supply pins, so the current of the twelve tiles flows through
-the top's straps in the analysis.
+the top, because the drops of the two levels add. Each SRAM is counted at its
+Liberty power plus 3 mW, so the drop errs high. The five SRAMs' Liberty power
+on the workload is 12.77 mW, and since their views are typical only, every
+figure that includes them is an estimate. The top's analysis loads each tile
+with the power of the tile's own workload run, drawn at the tile's M6 supply
+pins, so the current of the twelve tiles flows through the top's straps in
+the analysis.
 
 8 Budgets and timing
 ====================

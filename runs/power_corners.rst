@@ -30,7 +30,7 @@ threads each.
   measure power at corner SS", and on a missing report with "cannot read",
   exit status 1 both times.
 
-All six runs (tile and top at SS and FF) end ``SIGNOFF PARTIAL`` (only two
+All four runs (tile and top at SS and FF) end ``SIGNOFF PARTIAL`` (only two
 checks run) with both checks passed, exit status 0. The workload is the
 bench run ``workload`` at 1.112 ns in mode ``func``, the same as at TT.
 

@@ -63,7 +63,7 @@ views and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run (`runs/wge_tile_closure3.txt`) |
-| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` (the earlier clean build's first run failed grid and ir, `runs/wge_top_clean_signoff.txt`) | top whole run (`runs/wge_top_closure3.txt`) |
+| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` (the earlier clean build's first run failed grid and ir on 36 unconnected supply pins, and four checks whose pending rows had gone stale, `runs/wge_top_clean_signoff.txt`) | top whole run (`runs/wge_top_closure3.txt`) |
 | Core clock, setup at SS with OCV | slack >= 0 at 1111 ps | tile +29.4 ps, top +4.8 ps, flat +4.8 ps (flat at FF +280.0 ps); release 1.0: flat -20.0 ps | whole runs, `make check-flat` |
 | Hold at every corner | slack >= 0 | tile +7.9 ps, top +8.9 ps at FF (+28.4 ps at SS, +18.5 ps at TT), flat +4.0 ps at FF and +28.4 ps at SS | same |
 | Clock skew across tiles and top | 100 ps | 95.7 ps at SS, 89.5 ps at FF (top alone 52.2 ps at SS, one tile 61.6 ps); release 1.0: 110.4 ps at SS | `make check-skew` |
