@@ -367,6 +367,14 @@ chains hold the reset synchronizers and the crossing toggles, so functional
 operation after scan starts with a reset of both domains. No capture mode is
 defined.
 
+The chip enable and write enable of each of the five SRAMs are driven
+straight by one flop of chain 12 or 14, without ``scan_en`` in their cone
+(``scripts/sram_enables.tcl``, run by hand on the third closure build's
+routed top). In shift they follow the scan data, so the SRAMs are read and
+written at random addresses while the chains load. After scan the store and the line buffers are therefore undefined, as
+after power-up, and the first pass of each input channel must be an overwrite
+pass (interface specification, section 3.1).
+
 8 Power
 =======
 
