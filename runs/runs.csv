@@ -87,3 +87,5 @@ closure_build_3,wge_tile,3,6_final,28703,3781.0,73.008 x 86.400,0.603,27.4,0.0,7
 closure_build_3,wge_top,3,6_final,34634,82749.3,490.752 x 285.120,0.593,4.8,0.0,8.9,closure_build_3.rst,,0
 power_corners,wge_tile,3,6_final,,,,,,,,power_corners.rst,,
 power_corners,wge_top,3,6_final,,,,,,,,power_corners.rst,,
+closure_build_4,wge_tile,3,6_final,28703,3781.0,73.008 x 86.400,0.603,27.4,0.0,7.9,closure_build_4.rst,,0
+closure_build_4,wge_top,3,6_final,34634,82749.3,490.752 x 285.120,0.593,4.8,0.0,8.9,closure_build_4.rst,,0

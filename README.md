@@ -43,6 +43,11 @@ check passes, and `make -j3 signoff` exited with status 0.
   agree with the top's own timing within 0.6 ps at every interface, at SS
   and FF.
 
+A confirmation build at commit e1eab45 (`runs/closure_build_4.rst`:
+`make -j3 signoff` in 2 h 13 min, then `make -j2 power-corners`, in a clean
+clone with `build/` empty) gave the same verdicts, the same databases byte
+for byte and the same figures.
+
 `signoff/pending` is empty. The weaknesses that remain are listed under
 "Open work". The RTL is frozen as of commit cbb824d; an RTL
 change needs a reason from a report, a review or a failing test, named in its
