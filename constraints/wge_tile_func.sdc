@@ -41,10 +41,13 @@ set outside [at_mean_arrival clk]
 set hop_inputs  [get_ports {act_w_* grad_n_* sum_w_* rst_n scan_in*}]
 set hop_outputs [get_ports {act_e_* grad_s_* sum_e_* scan_out*}]
 
-# Neighbour skew (specification, section 8.1): the 30 ps that both levels'
-# clock trees are built to hold, with 10 ps for drift between rebuilds.
-# It is the same at every corner.
-set neighbour_skew 40
+# Neighbour skew by corner (specification, section 8.1): the worst hop pair
+# that the top's best tree holds (69.2 ps at SS, 57.8 ps at FF), with 10 ps
+# for drift between rebuilds, rounded up to 10 ps. TT is not measured and
+# takes the SS figure. A session without a corner, the flow's, which repairs
+# hold at FF, takes the FF figure.
+set hop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "FF"}]
+set neighbour_skew [dict get {SS 80 TT 80 FF 70} $hop_corner]
 
 # The scan ports and the synchronous reset cross the same channels as data
 # and carry the same budgets

@@ -43,8 +43,10 @@ set hop_outputs [get_ports {act_e_* grad_s_* sum_e_* scan_out*}]
 
 # Setup takes 4000 ps at the 10 ns shift clock. Hold keeps the functional
 # hop budget, which does not depend on the period, and covers the scan hop
-# from one tile's scan_out to the next tile's scan_in.
-set neighbour_skew 40
+# from one tile's scan_out to the next tile's scan_in. The neighbour skew is
+# the functional SDC's, by corner.
+set hop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "FF"}]
+set neighbour_skew [dict get {SS 80 TT 80 FF 70} $hop_corner]
 
 set_input_delay  {*}$outside -max 4000 $hop_inputs
 set_input_delay  {*}$outside -min [expr {20 - $neighbour_skew}] $hop_inputs

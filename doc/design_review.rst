@@ -98,8 +98,8 @@ C1     The hop budgets rested on pairs that leave   serious   The skew check als
        the top's edge registers with the tile                                                                 and FF)
        registers that they face.
 C2     Budgets derived again after a build, with    serious   The neighbour skew is set first, at the 30 ps   ``make check-skew`` holds every
-       no margin, force the tile to be closed                 that the trees are designed to hold plus 10 ps  hop pair to 40 ps.
-       twice, and the pairs move with each rebuild            for drift. That gives 40 ps at SS and FF, and   Specification, section 8.1.
+       no margin, force the tile to be closed                 that the trees are designed to hold plus 10 ps  hop pair to the neighbour skew
+       twice, and the pairs move with each rebuild            for drift. That gives 40 ps at SS and FF, and   of specification, section 8.1.
        (78.2 ps at SS in release 1.0, 77.3 and                it is never below 30 ps. The tile is closed
        59.6 ps in the closure builds).                        once against it.
 C3     A power change of more than 2% fails the     serious   The record is renewed by a whole run with       the release 1.2 clean build

@@ -375,31 +375,31 @@ gives its figures yet.
 -------------
 
 The tile's hop ports carry the budgets of section 8.1 of the design
-specification. They rest on a neighbour skew of 40 ps at every corner, the
-30 ps that the clock trees of both levels are built to hold and 10 ps for
-drift between rebuilds. The inputs are ``act_w_*``, ``grad_n_*``,
-``sum_w_*``, ``rst_n`` and ``scan_in*``, and the outputs ``act_e_*``,
-``grad_s_*``, ``sum_e_*`` and ``scan_out*``. Their budgets are listed in
-the following table in ps, against the mean clock arrival at the tile's
-registers, and are the same at SS, FF and TT.
+specification. They rest on a neighbour skew of 80 ps at SS and TT and
+70 ps at FF: the worst hop pair of the best top tree (69.2 ps at SS and
+57.8 ps at FF) and 10 ps for drift between rebuilds. The inputs are
+``act_w_*``, ``grad_n_*``, ``sum_w_*``, ``rst_n`` and ``scan_in*``, and the
+outputs ``act_e_*``, ``grad_s_*``, ``sum_e_*`` and ``scan_out*``. Their
+budgets are listed in the following table in ps, against the mean clock
+arrival at the tile's registers. Only the input ``-min`` depends on the
+corner; the hand-off SDCs of each corner carry its figure.
 
-======  ======  ======  =======  =======
-Mode    In max  In min  Out max  Out min
-======  ======  ======  =======  =======
-func    676     -20     676      -20
-shift   4000    -20     4000     -20
-======  ======  ======  =======  =======
+======  ======  ================  =======  =======
+Mode    In max  In min (SS / FF)  Out max  Out min
+======  ======  ================  =======  =======
+func    676     -60 / -50         676      -20
+shift   4000    -60 / -50         4000     -20
+======  ======  ================  =======  =======
 
-Release 1.1's tile was closed with a neighbour skew for each corner, 90 ps
-at SS and TT and 70 ps at FF. Its input ``-min`` is therefore -70 ps at SS
-and TT and -50 ps at FF, and its other hop budgets are those of the table.
+Release 1.1's tile was closed with 90 ps at SS and TT and 70 ps at FF. Its
+input ``-min`` is therefore -70 ps at SS and TT and -50 ps at FF.
 
-``make check-skew`` holds every hop pair to the 40 ps at SS and FF. The
-pairs are the top's edge registers against the tile registers that they
-face, and each tile register behind a hop output against the registers that
-it feeds in the neighbouring tile. Release 1.1's edge pairs reach 59.6 ps at
-SS and 54.5 ps at FF (section 1.2), above the 40 ps, so its databases do not
-pass the current check.
+``make check-skew`` holds every hop pair to the neighbour skew of its
+corner, at SS and FF. The pairs are the top's edge registers against the
+tile registers that they face, and each tile register behind a hop output
+against the registers that it feeds in the neighbouring tile. The plan's
+30 ps is not held: the pairs beyond it are counted beside the check's
+verdict.
 
 6 Resets
 ========

@@ -288,30 +288,42 @@ the analysis.
 -------------
 
 Every tile-to-tile hop is one cycle, register to register across the channel.
-The hop budgets rest on one neighbour-skew figure, set before the tile is
-closed: 40 ps at every corner. The clock trees of both levels are built to
-hold every hop pair within the plan's 30 ps (the top's edge registers and the
-tile registers that they face, and each tile register that drives a hop
-output against the registers that it feeds in the neighbouring tile), and
-10 ps is added for drift between rebuilds. For scale, the worst edge pair at
-SS moved from 69.3 ps on the third routed top to 78.2 ps on the release 1.0
-build and 59.6 ps on the third closure build. ``make check-skew`` holds every hop pair to the
-40 ps at SS and FF and counts those beyond 30 ps beside it.
+The hop budgets rest on one neighbour-skew figure for each corner: 80 ps at SS
+and TT, 70 ps at FF. The flow's own session, which repairs hold at FF, takes
+the FF figure.
+
+The figure was first set, before the tile was closed again for release 1.2,
+at 40 ps at every corner: the plan's 30 ps, which the clock trees of both
+levels were to hold on every hop pair, and 10 ps for drift between rebuilds.
+The hop pairs are the top's edge registers against the tile registers that
+they face, and each tile register that drives a hop output against the
+registers that it feeds in the neighbouring tile. Three attempts on the
+top's tree did not hold 40 ps (run record "Clock distribution of both levels
+for release 1.2", sections 5 and 6). The figure was therefore derived, as
+for release 1.1, from the best of them, top attempt 1: its worst hop pair
+is 69.2 ps at SS and 57.8 ps at FF, and 10 ps for drift, rounded up to a
+multiple of 10 ps, gives 80 and 70 ps. TT is not measured and takes the SS
+figure. The tile was then closed against it. For scale, the worst edge pair
+at SS moved from 69.3 ps on the third routed top to 78.2 ps on the release
+1.0 build and 59.6 ps on the third closure build. ``make check-skew`` holds
+every hop pair to the figure at SS and FF and counts those beyond the plan's
+30 ps beside it.
 
 A hop has ``1111 - 35 - 40 = 1036`` ps at SS after the setup uncertainty and
-the neighbour skew. Each tile keeps 400 ps inside (clock to output and output
-buffer in the launching tile, input buffer, hold delay and setup in the
-receiving one), which leaves 236 ps for the channel. Seen from either tile,
-the outside of the hop is therefore ``400 + 236 + 40 = 676`` ps, and that is
-the tile's input and output delay (``-max``) against the mean clock arrival
-at its registers. The skew enters both the channel and the outside,
-so the ``-max`` budgets do not depend on it.
+a neighbour skew of 40 ps. Each tile keeps 400 ps inside (clock to output and
+output buffer in the launching tile, input buffer, hold delay and setup in
+the receiving one), which leaves 236 ps for the channel. Seen from either
+tile, the outside of the hop is therefore ``400 + 236 + 40 = 676`` ps, and
+that is the tile's input and output delay (``-max``) against the mean clock
+arrival at its registers. The skew enters both the channel and the outside,
+so the ``-max`` budgets do not depend on it: at 80 ps the channel keeps
+196 ps.
 
 For hold, the launching tile guarantees at least 20 ps from its clock to its
 output pin at every corner (output ``-min`` of -20 ps). With a neighbour skew
-of 40 ps the data can reach the receiving tile's input 20 ps before its mean
-clock edge (input ``-min`` of -20 ps), and the receiving tile's flow adds the
-hold delay on its inputs. Shift mode keeps the same hold budgets. Flat timing
+of S the data can reach the receiving tile's input S less 20 ps before its
+mean clock edge: input ``-min`` of -60 ps at SS and TT and -50 ps at FF. The
+receiving tile's flow adds the hold delay on its inputs. Shift mode keeps the same hold budgets. Flat timing
 across the hierarchy, with 5% OCV on every hop, checks both at SS and FF.
 
 8.2 Skew

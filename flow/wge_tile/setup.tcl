@@ -49,7 +49,11 @@ set tree_spread   25.0
 set delay_cell    BUFx2_ASAP7_75t_L
 set delay_step    12.0
 set setup_margin  20
-set hold_margin   10
+# Flat timing reads hold inside a tile about 2 ps worse than the tile alone,
+# and the routed tile keeps about 2 ps less than the flow's margin: 15 ps
+# keeps flat hold at FF near +10 ps (top attempt 1: tile alone +7.9 ps,
+# flat +6.0 ps, both on the tile's own paths, at a margin of 10 ps)
+set hold_margin   15
 
 # ----------------------------------------------------------------------------
 # Routing
