@@ -591,9 +591,17 @@ foreach entry $tile_drivers {
 balance $entries
 
 # Each SRAM joins the latest register tree net within reach that still
-# meets the target, allowing for the wire and one buffer. Failing that, it
-# joins the nearest one. The buffer stands at the SRAM pin, because the
-# pin's 25 fF on a leaf net made that leaf's registers 80 ps late.
+# meets its target, the register mean less the lead, allowing for the wire
+# and one buffer. Failing that, it joins the nearest one. The buffer stands
+# at the SRAM pin, because the pin's 25 fF on a leaf net made that leaf's
+# registers 80 ps late.
+#
+# The lead is the SRAMs' hold constraint (50 ps in their view, at every
+# corner): their inputs then need no hold delay for it. Their input setup
+# slack was 345 ps or more at SS on top attempt 1, the outputs gain the
+# lead, and their 218 ps clock-to-output keeps the outputs' hold.
+set sram_lead   50.0
+set sram_target [expr {$register_mean - $sram_lead}]
 set tree_nets [register_tree_nets clk]
 foreach inst $srams {
     set pin [$inst findITerm clk]
@@ -604,7 +612,7 @@ foreach inst $srams {
         lassign $candidate net net_arrival x y
         set distance [expr {abs([to_um $x] - $pin_x) + abs([to_um $y] - $pin_y)}]
         set estimate [expr {$net_arrival + 0.35 * $distance + $delay_step}]
-        if {$distance <= $hang_reach && $estimate <= $register_mean
+        if {$distance <= $hang_reach && $estimate <= $sram_target
             && ($best eq "" || $estimate > $best_estimate)} {
             set best $net
             set best_estimate $estimate
@@ -633,7 +641,7 @@ refresh
 set entries {}
 foreach inst $srams {
     set pin [get_pins [$inst getName]/clk]
-    lappend entries [list $pin $register_mean [list $pin]]
+    lappend entries [list $pin $sram_target [list $pin]]
 }
 balance $entries
 global_connect

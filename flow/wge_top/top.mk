@@ -77,8 +77,12 @@ $(TOP)/5_route.odb: $(TOP)/4_eco.odb $(call src,flow/lib/route.tcl) $(TOP_SETUP)
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(call src,flow/wge_top/route_eco.tcl flow/wge_top/tile_trim.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/route_eco.tcl 2>&1 | tee $(@D)/logs/5_eco.log
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco.odb $(call src,flow/lib/finish.tcl) $(TOP_SETUP) $(TOP_SDC)
-	DESIGN=wge_top ROUTED_STAGE=5_eco $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_final.log
+# Threshold-voltage swap on the critical paths, which keeps the routing
+$(TOP)/5_vt.odb: $(TOP)/5_eco.odb $(call src,flow/wge_top/vt_eco.tcl) $(TOP_SETUP) $(TOP_SDC)
+	$(OPENROAD) flow/wge_top/vt_eco.tcl 2>&1 | tee $(@D)/logs/5_vt.log
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_vt.odb $(call src,flow/lib/finish.tcl) $(TOP_SETUP) $(TOP_SDC)
+	DESIGN=wge_top ROUTED_STAGE=5_vt $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_final.log
 
 # The tiles come from their own GDS. The SRAMs have none in the kit, so
 # their cells stay empty.
@@ -102,6 +106,7 @@ top-cts:       $(TOP)/4_cts.odb
 top-eco:       $(TOP)/4_eco.odb
 top-route:     $(TOP)/5_route.odb
 top-route-eco: $(TOP)/5_eco.odb
+top-vt-eco:    $(TOP)/5_vt.odb
 top-final:     $(TOP)/6_final.gds runs/wge_top_route.png
 
 top-check: $(TOP)/3_place.odb
