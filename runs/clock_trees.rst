@@ -34,7 +34,24 @@ top attempt 2     the top's clock stage alone with a finer delay cell for
 top attempt 3     attempt 1's routed database through the routed repair
                   round, whose tile trim now also lengthens the chains of
                   early tiles and regions
+tile build 2      the tile again from floorplan to views against the
+                  neighbour skew derived from attempt 1 (80 ps at SS, 70 ps
+                  at FF) with a hold margin of 15 ps (commit 35e0284), then
+                  the command's whole run with ``--record``
+top attempt 4     the top from floorplan to views against tile build 2 with
+                  attempt 1's flow (commit 35e0284), then the command's
+                  ``slack`` check and ``make check-skew``
+top attempt 5     attempt 4's placement through a clock stage in which the
+                  SRAM clocks lead the register mean by 50 ps, the same
+                  routing and routed repair round, and the new
+                  threshold-voltage swap stage (commit e36b426), in a build
+                  folder of its own; then the command's whole run with
+                  ``--record``, its ``power`` check again with ``--record``,
+                  and every project check
 ================  ===========================================================
+
+Top attempts 4 and 5 ran side by side from the same placement, each at
+eight threads.
 
 2 Tile tree
 -----------
@@ -185,18 +202,16 @@ Attempt 3's setup miss is the ``rd_tready`` input to the clock gate
 register arrival, which the port budgets count from, and the routed repair
 round's hold buffers on that input (four BUFx2) then left -26.7 ps at SS.
 
-7 Where it stopped
-------------------
+7 Where attempts 1 to 3 stopped
+-------------------------------
 
-The tile's targets are met except its hold buffers (763 against 700). The
-top's targets are not met, and ``make check-skew`` fails at the 40 ps
-neighbour skew on both attempts, so release 1.2 was not built and release
-1.1 (commit 78b8b6e) stays the release. The commit of this record keeps
-attempt 1's flow (attempt 3's change to the routed repair round was taken
-out again), so ``make signoff`` at it reproduces attempt 1: ``SIGNOFF PASS``
-at both levels and a failing skew check, listed in ``signoff/pending``.
-``runs/signoff.csv`` takes attempt 1's figures from the two ``--record``
-runs.
+After attempts 1 to 3, the tile's targets were met except its hold buffers
+(763 against 700). The top's targets were not met, and ``make check-skew``
+failed at the 40 ps neighbour skew on every attempt, so release 1.2 was not
+built then. Commit 181f92d kept attempt 1's flow (attempt 3's change to the
+routed repair round was taken out again), so ``make signoff`` at it
+reproduces attempt 1: ``SIGNOFF PASS`` at both levels and a failing skew
+check, which ``signoff/pending`` listed. Section 8 gives what followed.
 
 Three causes remain, read from the top's routed database of release 1.1
 and of attempt 1:
@@ -216,7 +231,7 @@ and of attempt 1:
   ahead of the branches, and the SRAM clocks set early instead of at the
   register mean, are the expected cuts in the top's hold buffers.
 
-Attempt 1 was made again at the commit of this record (``make top-final
+Attempt 1 was made again at commit 181f92d (``make top-final
 handoff`` after the routed repair round's script was restored): its routed
 repair round and final reports equal the first run's. The project checks on
 those databases (``make -k -j3`` of every project check) pass but
@@ -240,9 +255,102 @@ Top drop on VDD        1.55% / 1.60%           1.55% / 1.52%
 Tile drop              0.30% / 0.33%           0.30% / 0.33%
 =====================  ======================  ======================
 
-Not run: the project checks on attempt 3, power and IR drop at SS and FF on
-attempt 3, and a clean build.
+Not run: the project checks on attempt 3, and power and IR drop at SS and
+FF on attempt 3.
+
+8 Neighbour skew from the best attempt, and the release candidate
+------------------------------------------------------------------
+
+Three attempts on the top's tree did not bring the hop pairs within the
+40 ps neighbour skew. As the job allows, the figure was then derived from
+the best valid attempt, attempt 1, as release 1.1's was: its worst hop
+pairs (69.2 ps at SS, 57.8 ps at FF) and 10 ps for drift, rounded up to a
+multiple of 10 ps, give 80 ps at SS and TT and 70 ps at FF (specification,
+section 8.1). Only the tile's input ``-min`` follows it: -60 ps at SS and TT,
+-50 ps at FF, and the flow's session takes FF. ``make check-skew`` holds
+each corner's pairs to its figure. The tile was closed again against it
+(tile build 2), this time with a hold margin of 15 ps in place of 10:
+attempt 1's worst flat hold at FF (+6.0 ps) lay inside a tile, 1.9 ps
+under the tile's own +7.9 ps.
+
+The skew check compares pairs by magnitude. Hold at a tile input depends
+only on how much later the capturing clock comes than the launching one,
+and on attempt 1 that was at most 30.6 ps at FF (the other sign, a tile
+register early against the top's grad_n register, gives the 57.8 ps). A
+figure taken by sign would have cost fewer hold buffers; it was not used,
+because the check and the budgets are specified by magnitude.
+
+Top attempt 4 rebuilt the top against tile build 2 with attempt 1's flow.
+Its pairs passed the new figure, but its ``slack`` check failed at SS:
+-43.6 ps from ``rd_tready`` to the clock gate ``u_readout.u_out_gate``,
+whose input carries four hold buffers (about 150 ps at SS) that the repair
+put on the port's shared path. It holds 6,400 hold buffers.
+
+Top attempt 5 is attempt 4 with two changes, both from the reports:
+
+* The SRAM clocks are set 50 ps before the register mean, the SRAMs' hold
+  constraint in their view. On attempt 1 their inputs' setup slack was
+  345 ps or more at SS (a scratch timing of its routed database), and their
+  218 ps clock-to-output keeps their outputs' hold. The top then holds
+  5,666 hold buffers, 734 fewer than attempt 4. Only ``u_store1`` and
+  ``u_store2`` took the lead. For ``u_linebuf0``, ``u_linebuf1`` and
+  ``u_store0`` no tree net early enough lay within 80 um (FLW-0141), so
+  each joined the nearest. ``u_linebuf0``'s ``ce_in`` input keeps +2.9 ps
+  of hold at FF (its clock comes 58 ps after ``linebuf0_ce_reg``'s), the
+  worst hold of the top and of flat timing.
+* A new stage on the routed database, ``flow/wge_top/vt_eco.tcl`` (5_vt),
+  gives every RVT logic cell on a path with less than 12 ps of setup slack
+  its LVT twin, which has the same outline and pins, so the routing stays.
+  Before it the whole run's only miss was -2.2 ps at SS from
+  ``u_fold.overwrite_reg`` to ``u_fold.lane[0].u_add.aligned_1[0]_reg``.
+  It swapped seven cells, and the flow's timing read +27.8 ps after.
+
+The whole run with ``--record`` on attempt 5 passed 28 checks and failed
+``levels``, because the tile's whole run had not been copied into attempt
+5's build folder; with it copied, ``--only levels`` passed. The same
+absence left the tiles out of that run's power figure (41.0 mW, the top's
+own cells), so the ``power`` check was run again with ``--record`` (181.5
+mW with the tiles). Every project check passed on attempt 5 (``make -k -j3``
+of all eleven, exit status 0).
+
+The figures of attempt 5 and tile build 2 are given in the following table
+against attempt 1. Power is at TT on the workload and rests on the SRAMs'
+typical-only views, so the top's is an estimate.
+
+======================================  ================  ================  =========
+Figure                                  Attempt 1         Attempt 5         Target
+======================================  ================  ================  =========
+Tile whole run                          PASS, 27 checks   PASS, 27 checks   PASS
+Tile setup SS / hold (whole run)        +38.0 / +7.9 ps   +28.3 / +10.5 ps  .
+Tile power, TT                          11.62 mW          11.71 mW          12.0 mW
+Tile tree cells, TT                     386, 1.77 mW      386, 1.77 mW      2.0 mW
+Tile hold buffers                       763               1,346             700
+Tile mean insertion, SS / FF (view)     213.6 / 125.0 ps  214.4 / 125.5 ps  230 at SS
+Worst tile's spread, SS / FF            32.9 / 19.9 ps    34.2 / 19.0 ps    40 ps
+Top setup SS / hold (whole run)         +27.4 / +10.1 ps  +14.3 / +2.9 ps   +10 ps
+Flat setup SS / hold FF                 +34.0 / +6.0 ps   +26.3 / +2.9 ps   +10 ps
+Skew across both levels, SS / FF        88.1 / 78.2 ps    89.0 / 77.1 ps    80 ps
+Top registers, SS / FF                  68.4 / 74.3 ps    70.7 / 77.1 ps    40 ps
+Tile mean less top mean, SS / FF        -8.1 / -20.9 ps   -11.6 / -23.1 ps  10 ps
+Edge pairs, SS / FF                     69.2 / 57.8 ps    58.5 / 49.4 ps    30 ps
+Tile-to-tile pairs, SS / FF             54.2 / 27.2 ps    57.2 / 28.5 ps    30 ps
+Pairs beyond the budget, SS / FF        243 / 56 (40 ps)  0 / 0 (80 / 70)   .
+Top clock cells (``clk*``), TT          1,541, 5.35 mW    1,504, 5.25 mW    4.0 mW
+Balancing delay cells (``clkdelay``)    287, 0.77 mW      247, 0.66 mW      .
+Top hold buffers                        6,423, 1.06 mW    5,666, 1.07 mW    3,000
+Top with its tiles, TT                  180.5 mW          181.5 mW          184 mW
+Port skew / clock slew, top             43.9 / 38.6 ps    46.5 / 38.4 ps    55.6 / 60
+======================================  ================  ================  =========
+
+Attempt 5 therefore trades margin for the pairs and hold buffers: its edge
+pairs are 10.7 ps and its top hold buffers 757 lower than attempt 1's, but
+the tile's hold buffers rose by 583 with the wider hold budget and the
+larger margin (the tile's clock stage inserted 1,307), and the worst hold
+at the top and in flat timing fell to +2.9 ps at ``u_linebuf0``. Its top
+setup margin meets the +10 ps target, and flat setup meets it at SS.
+The tile's hold buffers were not split between the two causes.
 
 The layout pictures ``runs/wge_tile_route.png`` and ``runs/wge_top_route.png``
-are those of the tile build and of attempt 1, and
-``runs/clock_trees_excerpts.txt`` holds the tools' own lines of these runs.
+are those of tile build 2 and top attempt 5, and
+``runs/clock_trees_excerpts.txt`` holds the tools' own lines of attempts 1
+to 3.
