@@ -123,12 +123,15 @@ C5     Two targets had no figure, the top's clock   minor     Both are taken fro
 
 The covers were run on the release 1.2 work (run record "Clock distribution
 of both levels for release 1.2"). ``make check-skew`` now pairs the 911
-registers at the tile-to-tile hops and fails at 40 ps on the top of that
-work (C1, C2), while ``make check-flat`` passes at SS and FF. The record was
-renewed from that work's whole runs, but no clean build was made (C3). The
-hand-off SDC comparison passes for all twelve files (C4). The top's clock
-cells and the total power were measured again there (C5: 5.35 mW, and
-180.5 mW as an estimate).
+registers at the tile-to-tile hops (C1). It failed at 40 ps on the first
+three top attempts, so the neighbour skew was derived from the best of them
+(80 ps at SS, 70 ps at FF) and the tile was closed a second time, which is
+the case that C2 names; on the candidate the check passes and ``make
+check-flat`` passes at SS and FF. The record was renewed from the
+candidate's whole runs before its clean build (C3). The hand-off SDC
+comparison passes for all twelve files (C4). The top's clock cells and the
+total power were measured again there (C5: 5.25 mW, and 181.5 mW as an
+estimate).
 
 The edge pairs of C2 were measured by ``make check-skew`` in the release
 build and in the closure builds (run records "Release build: make signoff",

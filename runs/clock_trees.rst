@@ -293,9 +293,11 @@ Top attempt 5 is attempt 4 with two changes, both from the reports:
   345 ps or more at SS (a scratch timing of its routed database), and their
   218 ps clock-to-output keeps their outputs' hold. The top then holds
   5,666 hold buffers, 734 fewer than attempt 4. Only ``u_store1`` and
-  ``u_store2`` took the lead. For ``u_linebuf0``, ``u_linebuf1`` and
-  ``u_store0`` no tree net early enough lay within 80 um (FLW-0141), so
-  each joined the nearest. ``u_linebuf0``'s ``ce_in`` input keeps +2.9 ps
+  ``u_store2`` took the lead, and once routed they come 57.5 and 17.1 ps
+  before the top registers' mean at SS. For ``u_linebuf0``, ``u_linebuf1``
+  and ``u_store0`` no tree net early enough lay within 80 um (FLW-0141), so
+  each joined the nearest; routed, they come 6.0, 9.9 and 33.9 ps after the
+  mean at SS (``make check-skew``). ``u_linebuf0``'s ``ce_in`` input keeps +2.9 ps
   of hold at FF (its clock comes 58 ps after ``linebuf0_ce_reg``'s), the
   worst hold of the top and of flat timing.
 * A new stage on the routed database, ``flow/wge_top/vt_eco.tcl`` (5_vt),
