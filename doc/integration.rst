@@ -243,21 +243,29 @@ typical-only views and are estimates.
 
 The arrivals from the ``clk`` pin are listed in the following table, in ps,
 each register taken midway between its early and late arrival, timed flat
-with both levels' netlists and extracted wires (``make check-skew`` on the
-second closure build).
+with both levels' netlists and extracted wires (``make check-skew``), for
+release 1.1 (second closure build) and for the release 1.2 candidate (top
+attempt 5 with tile build 2, run record "Clock distribution of both levels
+for release 1.2", section 8).
 
-===================================  ================  ================
-Figure                               SS                FF
-===================================  ================  ================
-top registers (5,670)                554.4 to 606.6    345.9 to 401.8
-mean over the top registers          580.3             370.0
-spread over the top registers        52.2              55.9
-tile registers (12 x 3,484)          546.9 to 642.6    312.2 to 383.8
-mean over the tile registers         587.8             350.1
-spread within one tile               61.6              32.5
-spread over top and tile registers   95.7 (max 100)    89.5 (max 100)
-tile clk pins                        269.6 to 311.2    173.4 to 201.3
-===================================  ================  ================
+===================================  ================  ================  ================  ================
+Figure                               1.1, SS           1.1, FF           1.2, SS           1.2, FF
+===================================  ================  ================  ================  ================
+top registers (5,670)                554.4 to 606.6    345.9 to 401.8    486.7 to 557.4    303.0 to 380.0
+mean over the top registers          580.3             370.0             535.9             348.2
+spread over the top registers        52.2              55.9              70.7              77.1
+tile registers (12 x 3,484)          546.9 to 642.6    312.2 to 383.8    480.7 to 569.6    304.4 to 356.4
+mean over the tile registers         587.8             350.1             524.3             325.1
+spread within one tile (worst)       61.6              32.5              34.2              19.0
+spread over top and tile registers   95.7 (max 100)    89.5 (max 100)    89.0 (max 100)    77.1 (max 100)
+tile clk pins                        269.6 to 311.2    173.4 to 201.3    260.5 to 332.9    178.4 to 216.1
+SRAM clk pins                        .                 .                 478.4 to 569.8    303.1 to 365.4
+===================================  ================  ================  ================  ================
+
+In release 1.2 the SRAM clock pins are meant to lead the register mean by
+50 ps, the SRAMs' hold constraint; two of the five reach a lead, and
+``u_store0`` comes 33.9 ps after the mean at SS (run record "Clock
+distribution of both levels for release 1.2", section 8).
 
 The port budgets count from the clock edge at a reference register, the
 register nearest the mean register arrival of its clock, so the chip
@@ -266,7 +274,9 @@ arrival. That arrival differs by corner. Each hand-off SDC names its
 reference register and gives the mean arrival at its own corner (section
 5.2). In release 1.1 it was 580.3 ps after the ``clk`` pin at SS and
 370.0 ps at FF, and release 1.1 holds a skew of 95.7 ps at SS and 89.5 ps
-at FF over all its ``clk`` registers, within the specification's 100 ps.
+at FF over all its ``clk`` registers, within the specification's 100 ps; in
+the release 1.2 candidate it is 535.9 and 348.2 ps, with a skew of 89.0
+and 77.1 ps.
 The clock trees of chip and block scale differently between SS, where setup
 is closed, and FF, where the hold budgets are 0 ps, and the offset must be
 checked at both. The clock insertion of the top's timing views is written

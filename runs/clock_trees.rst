@@ -352,6 +352,20 @@ at the top and in flat timing fell to +2.9 ps at ``u_linebuf0``. Its top
 setup margin meets the +10 ps target, and flat setup meets it at SS.
 The tile's hold buffers were not split between the two causes.
 
+``make -j2 power-corners`` on the same databases (exit status 0, every
+run's two checks passed) gives the following figures, in mW and in % of the
+corner's supply. The top's figures include its tiles and rest on the SRAMs'
+typical-only views, so they are estimates.
+
+=====================  ======================  ======================
+Figure                 Attempt 1, SS / FF      Attempt 5, SS / FF
+=====================  ======================  ======================
+Tile power             9.24 / 15.22            9.31 / 15.34
+Top with its tiles     149.3 / 227.9           150.1 / 229.2
+Top drop on VDD        1.55% / 1.52%           1.55% / 1.57%
+Tile drop              0.30% / 0.33%           0.31% / 0.33%
+=====================  ======================  ======================
+
 The layout pictures ``runs/wge_tile_route.png`` and ``runs/wge_top_route.png``
 are those of tile build 2 and top attempt 5, and
 ``runs/clock_trees_excerpts.txt`` holds the tools' own lines of attempts 1
