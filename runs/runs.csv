@@ -94,3 +94,8 @@ clock_1_2_attempt1,wge_top,3,6_final,34876,82762.3,490.752 x 285.120,0.593,27.4,
 clock_1_2_attempt3,wge_top,3,5_eco,34954,82768.4,490.752 x 285.120,0.593,-26.7,-26.7,,clock_trees.rst,,
 clock_1_2_power_corners,wge_tile,3,6_final,,,,,,,,clock_trees.rst,,
 clock_1_2_power_corners,wge_top,3,6_final,,,,,,,,clock_trees.rst,,
+clock_1_2_tile2,wge_tile,3,5_1_grt,28244,3702.3,73.008 x 86.400,0.591,28.3,0.0,10.5,clock_trees.rst,,0
+clock_1_2_attempt4,wge_top,3,5_eco,34869,82762.8,490.752 x 285.120,0.593,-43.6,-43.6,9.9,clock_trees.rst,,
+clock_1_2_attempt5,wge_top,3,5_vt,34132,82708.9,490.752 x 285.120,0.592,14.3,0.0,2.9,clock_trees.rst,,0
+clock_1_2_power_corners_5,wge_tile,3,6_final,,,,,,,,clock_trees.rst,,
+clock_1_2_power_corners_5,wge_top,3,6_final,,,,,,,,clock_trees.rst,,
