@@ -56,14 +56,23 @@ project check of that commit passes. Its databases equal those of the second
 closure build (record "Second closure build: make signoff") byte for byte,
 the SPEFs but for their date line, so a figure read on either stands for
 both. Every figure below is from these two builds unless its row or sentence
-names another run. Release 1.2, which redesigns the clock distribution of
-both levels, is in progress (Tuna-WGE release notes, section 5). The current
-commit therefore builds other databases than release 1.1, and no figure of
-its build is on record yet. The runs are listed in the following table.
+names another run. Release 1.2 redesigns the clock distribution of both
+levels (Tuna-WGE release notes, section 5), so the current commit builds
+other databases than release 1.1. Its candidate's figures are given where a
+sentence or table names release 1.2: the core clock (section 4.1), the hop
+budgets (section 5.3), the hand-off SDCs, which carry its own arrivals
+(section 5.2), and the open items (section 10). The other figures, among
+them the top's port slacks (section 5.1), the IR drop (section 3) and power
+(section 8), are release 1.1's and were not written again for release 1.2;
+the run record "Clock distribution of both levels for release 1.2", section
+8, gives the candidate's power, IR drop and slacks. The runs are listed in
+the following table.
 
 ======================  ===================================================  ====================================
 Run                     Contents                                             Record
 ======================  ===================================================  ====================================
+release 1.2 candidate   tile build 2 and top attempt 5: the whole runs with  Clock distribution of both levels
+                        ``--record``, power corners and every project check  for release 1.2
 third closure build     ``make signoff`` from a clean checkout: both levels  Third closure build: make signoff
                         to GDS, the hand-off, the whole runs with
                         ``--release`` and the project checks; the top's
@@ -619,15 +628,16 @@ those of release 1.1's views.
 
 The tile's and the top's whole runs give ``SIGNOFF PASS`` with ``--release``
 in release 1.1 (third closure build, section 1.2), and every project check
-of that commit passes, the comparison of the top's views with its own timing
-among them. ``signoff/pending`` is empty. The items below are the project's
-own limits, beside those of the views in section 9. Three misses of the
-clean build are closed by the closure builds: flat setup at SS (-20.0 ps on
-the first link of scan chain 13, +4.8 ps in release 1.1), the edge pairs
-(78.2 ps at SS against a derivation of 70 ps, held in release 1.1 to its
-neighbour skew of 90 ps at SS and reading 59.6 ps) and skew across both
-levels (110.4 ps at SS, 95.7 ps in release 1.1). Release 1.1's edge pairs
-exceed the neighbour skew of the current hop budgets (section 5.3).
+of that commit passes. The release 1.2 candidate signs off and passes every
+project check too (run record "Clock distribution of both levels for
+release 1.2", section 8); its misses against the clock targets of release
+1.2 are listed in the README and in Tuna-WGE release notes, section 5. Its
+worst hold, in the top and in flat timing at FF, is +2.9 ps at the
+``ce_in`` input of ``u_linebuf0``. ``signoff/pending`` is empty. The items
+below are the project's own limits, beside those of the views in section 9.
+The edge pairs of the release 1.2 candidate reach 58.5 ps at SS and 49.4 ps
+at FF, within its neighbour skew of 80 and 70 ps (section 5.3), not within
+the plan's 30 ps.
 
 ==================  ======================================================================
 Item                State
