@@ -29,9 +29,14 @@ Release  Commit   Build                                       Verdict
 1.1      78b8b6e  third closure build: ``make -j3 signoff``   Signed off. ``SIGNOFF PASS`` at
                   in a clean clone of commit 1e5d67f          both levels with ``--release``,
                                                               and every project check passes.
+1.2      a0ee4ab  release 1.2 build: ``make -j3 signoff`` in  Signed off. ``SIGNOFF PASS`` at
+                  a clean clone of commit a0ee4ab             both levels with ``--release``,
+                                                              and every project check passes;
+                                                              clock targets missed as listed
+                                                              in section 5.
 =======  =======  ==========================================  ==================================
 
-Release 1.1 is the current release.
+Release 1.2 is the current release. Release 1.1 still builds at its commit.
 
 2 Release 1.1
 =============
@@ -248,12 +253,14 @@ The edge pairs were closed by holding them to the neighbour skew from which
 the tile's hop budgets are derived (specification, section 8.1), not to the
 plan's 30 ps.
 
-5 Release 1.2 (in progress)
-===========================
+5 Release 1.2
+=============
 
 Release 1.2 redesigns the clock distribution of both levels. The review of
-its plan is given in Tuna-WGE design review, section 3. Release 1.1 stays
-the release until release 1.2 is signed off.
+its plan is given in Tuna-WGE design review, section 3. Release 1.2 is
+commit a0ee4ab, built by ``make -j3 signoff`` in a clean clone of it (run
+record "Release 1.2 build: make signoff"), which reproduced the candidate
+below byte for byte.
 
 The tile's tree is now built by a script of its own, on LVT buffers, with
 the clock gates moved to their registers and early groups delayed, and the
