@@ -262,7 +262,7 @@ FF on attempt 3.
 ------------------------------------------------------------------
 
 Three attempts on the top's tree did not bring the hop pairs within the
-40 ps neighbour skew. As the job allows, the figure was then derived from
+40 ps neighbour skew. As the plan of release 1.2 provides for that case, the figure was then derived from
 the best valid attempt, attempt 1, as release 1.1's was: its worst hop
 pairs (69.2 ps at SS, 57.8 ps at FF) and 10 ps for drift, rounded up to a
 multiple of 10 ps, give 80 ps at SS and TT and 70 ps at FF (specification,
