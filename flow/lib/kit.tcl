@@ -60,3 +60,39 @@ proc apply_kit_settings {} {
     # M5 at 19 ohm/um. Clock estimates use the M5 figures.
     set_wire_rc -clock -layer M5
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The kit's list bars every *xp* cell, and with them its hold buffers
+# HB1xp67 to HB4xp67. Hold is repaired in two passes: first with the RVT
+# hold buffers free, up to hold_buffer_floor of slack, then with them barred
+# again, up to the margin, in BUFx2 steps. The repair takes one kind of
+# buffer a pass, HB4xp67 when they are free: about 37 ps at FF against 16 ps
+# for BUFx2, for 1.4 times the area, and its coarse step costs setup at SS
+# where little is needed. On the tile's clock stage of release 1.2 with its
+# 1,307 hold buffers taken out, to a margin of 15 ps:
+#   BUFx2 alone                  1,299 cells, hold +15.0 ps, setup +22.6 ps
+#   HB4xp67 alone                  642 cells, hold  +8.3 ps, setup  +3.8 ps
+#   HB4xp67 to 0 ps, then BUFx2    706 cells, hold +15.0 ps, setup  +7.5 ps
+#   HB4xp67 to -10 ps, then BUFx2  732 cells, hold +15.0 ps, setup +17.9 ps
+# On the top's clock stage of release 1.2 (3,476 taken out, margin 10 ps),
+# the last gave 1,685 cells against 3,462 BUFx2 alone.
+set hold_buffer_floor -10.0
+
+proc repair_hold {margin args} {
+    global hold_buffer_floor
+    set cells {}
+    foreach name {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+        set found [get_lib_cells -quiet $name]
+        if {![llength $found]} {
+            utl::error FLW 8 "The kit's hold buffer $name is not loaded"
+        }
+        lappend cells {*}$found
+    }
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin [expr {min($margin, $hold_buffer_floor)}] {*}$args
+    set_dont_use $cells
+    repair_timing -hold -hold_margin $margin {*}$args
+}

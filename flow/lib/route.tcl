@@ -25,7 +25,11 @@ report_stage 5_1_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A level may leave hold to a repair round on its extracted wires
+# (route_hold_repair 0 in its setup)
+if {![info exists route_hold_repair] || $route_hold_repair} {
+    repair_hold $hold_margin
+}
 detailed_placement
 check_placement
 global_route -end_incremental \

@@ -213,7 +213,7 @@ report_stage 4_cts_tree
 
 # Setup is repaired with margin for the routing that follows
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement

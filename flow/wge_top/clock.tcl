@@ -363,6 +363,9 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
     -clk_nets [join $listed_names " "] -sink_clustering_enable
 repair_clock_nets
 
+# The scan chains follow the leaves now that they exist
+source flow/wge_top/restitch.tcl
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -388,27 +391,6 @@ proc arrival {pin {corner mid}} {
 proc refresh {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-}
-
-# Flop clock pins below a net, through the tree's buffers
-proc flops_below {net} {
-    set pending [list $net]
-    set flops {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                lappend flops [get_pins [$inst getName]/CLK]
-            } elseif {[string match BUF* $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return $flops
 }
 
 proc mean_arrival {pins {corner mid}} {
@@ -476,6 +458,43 @@ proc register_tree_nets {clock} {
     return $found
 }
 
+# Nets of the delay chains ahead of the region and gate roots of a clock,
+# each with the arrival at its driver and its place. They arrive earlier
+# than the register trees below them by the chain's cells, and stand near
+# the roots.
+proc chain_nets {clock} {
+    global block region_roots gate_roots
+    set roots {}
+    foreach entry $region_roots {
+        lassign $entry name root_clock
+        if {$root_clock eq $clock} {
+            lappend roots $name
+        }
+    }
+    foreach name $gate_roots {
+        if {[string match clkgate_${clock}_* $name]} {
+            lappend roots $name
+        }
+    }
+    set found {}
+    foreach name $roots {
+        set net [[[$block findInst $name] findITerm A] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+            set box [$driver getBBox]
+            lappend found [list $net [arrival [get_pins [$driver getName]/Y]] [$box xMin] [$box yMin]]
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return $found
+}
+
 # ----------------------------------------------------------------------------
 # Balancing
 # ----------------------------------------------------------------------------
@@ -491,7 +510,7 @@ refresh
 set regions {}
 foreach entry $region_roots {
     lassign $entry name clock
-    set flops [flops_below [[[$block findInst $name] findITerm Y] getNet]]
+    set flops [registers_below [[[$block findInst $name] findITerm Y] getNet] 0]
     if {[llength $flops]} {
         lappend regions [list $name $clock $flops [mean_arrival $flops]]
     }
@@ -522,7 +541,7 @@ set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set pin [get_pins [$inst getName]/CLK]
-    set flops [flops_below [[$inst findITerm GCLK] getNet]]
+    set flops [registers_below [[$inst findITerm GCLK] getNet] 0]
     if {![llength $flops]} continue
     set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] 0]
     lappend gates [list $pin $clock $flops [mean_arrival $flops] [root_of $pin]]
@@ -590,9 +609,13 @@ foreach entry $tile_drivers {
 }
 balance $entries
 
-# Each SRAM joins the latest register tree net within reach that still
-# meets its target, the register mean less the lead, allowing for the wire
-# and one buffer. Failing that, it joins the nearest one. The buffer stands
+# Each SRAM joins the latest clock net within reach that still meets its
+# target, the register mean less the lead, allowing for the wire and one
+# buffer: a net of a register tree, or of the delay chain ahead of a region
+# or gate root. On release 1.2's top, three of the five SRAMs found no
+# register tree net early enough within reach and joined the nearest, which
+# left them 6 to 34 ps after the register mean at SS. Failing that, an SRAM
+# joins the nearest net. The buffer stands
 # at the SRAM pin, because the pin's 25 fF on a leaf net made that leaf's
 # registers 80 ps late.
 #
@@ -602,7 +625,7 @@ balance $entries
 # lead, and their 218 ps clock-to-output keeps the outputs' hold.
 set sram_lead   50.0
 set sram_target [expr {$register_mean - $sram_lead}]
-set tree_nets [register_tree_nets clk]
+set tree_nets [concat [register_tree_nets clk] [chain_nets clk]]
 foreach inst $srams {
     set pin [$inst findITerm clk]
     lassign [iterm_um $pin] pin_x pin_y
@@ -660,7 +683,7 @@ report_top_stage 4_cts_tree
 
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold $hold_margin -max_buffer_percent 40
 
 detailed_placement
 check_placement

@@ -2,6 +2,84 @@
 # clock_report.tcl  Tile and top register clock arrivals by corner
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Arrivals and the tree's structure
+# ----------------------------------------------------------------------------
+
+# Clock arrival at a pin at one corner (slow or fast), in ps
+proc arrival_ps {pin corner} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $arrivals {
+        if {[dict exists $corners $corner]} {
+            return [sta::time_sta_ui [dict get $corners $corner]]
+        }
+    }
+    utl::error FLW 162 "No clock reaches [get_full_name $pin]"
+}
+
+proc mean_ps {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival_ps $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Register clock pins below a net, through the tree's buffers and, unless
+# told otherwise, its clock gates
+proc registers_below {net {through_gates 1}} {
+    set pending [list $net]
+    set pins {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            } elseif {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {$through_gates && [string match ICG* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The delay cell just ahead of a driver (a region root, say), if its chain
+# has one, and its removal
+proc chain_cell {root} {
+    set net [[$root findITerm A] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} { return "" }
+    if {[llength [$net getITerms]] != 2} { return "" }
+    return $driver
+}
+
+proc remove_chain_cell {root} {
+    set cell [chain_cell $root]
+    if {$cell eq ""} { return 0 }
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $input
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    return 1
+}
+
 # The tiles' registers sit one view insertion behind their clock pins. The
 # view gives the earliest and latest register, in ps.
 proc view_insertion {path} {

@@ -13,60 +13,15 @@ set block [ord::get_db_block]
 # Timing helpers
 # ----------------------------------------------------------------------------
 
-proc arrival_ps {pin corner} {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict for {clock corners} $arrivals {
-        if {[dict exists $corners $corner]} {
-            return [sta::time_sta_ui [dict get $corners $corner]]
-        }
-    }
-    utl::error FLW 162 "No clock reaches [get_full_name $pin]"
-}
-
-proc mean_ps {pins corner} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [arrival_ps $pin $corner]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
+# arrival_ps, mean_ps, registers_below, driver_of, chain_cell and
+# remove_chain_cell
+source flow/wge_top/clock_report.tcl
 
 proc refresh {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
 }
 
-# Register clock pins below a net, through the tree's buffers and gates
-proc registers_below {net} {
-    set pending [list $net]
-    set pins {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                lappend pins [get_pins [$inst getName]/CLK]
-            } elseif {[string match BUF* $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master]} {
-                lappend pending [[$inst findITerm GCLK] getNet]
-            }
-        }
-    }
-    return $pins
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
 
 # ----------------------------------------------------------------------------
 # Long leaf nets
@@ -224,27 +179,6 @@ proc offsets {pins} {
         lappend result [expr {[mean_ps $pins $corner] - [mean_ps $all_registers $corner]}]
     }
     return $result
-}
-
-# The delay cell just ahead of a region root, if the chain has one
-proc chain_cell {root} {
-    set net [[$root findITerm A] getNet]
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} { return "" }
-    if {[llength [$net getITerms]] != 2} { return "" }
-    return $driver
-}
-
-proc remove_chain_cell {root} {
-    set cell [chain_cell $root]
-    if {$cell eq ""} { return 0 }
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm Y] getNet]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $input
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-    return 1
 }
 
 set trim_limit 30.0

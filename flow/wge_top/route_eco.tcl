@@ -69,10 +69,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Tile clock chains
+# Clock chains
 # ----------------------------------------------------------------------------
 
-source flow/wge_top/tile_trim.tcl
+source flow/wge_top/clock_align.tcl
 
 # ----------------------------------------------------------------------------
 # Clock slew
@@ -119,7 +119,7 @@ utl::info FLW 174 "[dict size $upsized] clock buffers upsized"
 repair_design
 repair_timing -setup -repair_tns 100
 set eco_hold_margin 12
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # ----------------------------------------------------------------------------
 # Legalise the changes

@@ -48,6 +48,14 @@ set gate_span     80.0
 set hang_reach    80.0
 set hold_margin   10
 
+# Hold is not repaired on global routes. Their parasitics read the clock
+# 24 to 120 ps later by group than the extracted wires did on release 1.2's
+# top (the west regions and inner tiles most, the east least), so the skew
+# that the repair saw there was not the routed one; that round inserted
+# 1,256 hold buffers. The routed repair round (route_eco.tcl) repairs hold on
+# the extracted wires after the clock groups are aligned.
+set route_hold_repair 0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

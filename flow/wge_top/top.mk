@@ -64,17 +64,17 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(call src,flow/wge_top/floorplan.tcl f
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(call src,flow/wge_top/place.tcl flow/wge_top/stitch.tcl flow/wge_top/scan_enable.tcl) $(TOP_SETUP) $(TOP_SDC)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/wge_top/place.tcl 2>&1 | tee $(@D)/logs/3_place.log
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call src,flow/wge_top/clock.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call src,flow/wge_top/clock.tcl flow/wge_top/restitch.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/clock.tcl 2>&1 | tee $(@D)/logs/4_cts.log
 
-$(TOP)/4_eco.odb: $(TOP)/4_cts.odb $(call src,flow/wge_top/eco.tcl) $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/4_eco.odb: $(TOP)/4_cts.odb $(call src,flow/wge_top/eco.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/eco.tcl 2>&1 | tee $(@D)/logs/4_eco.log
 
 $(TOP)/5_route.odb: $(TOP)/4_eco.odb $(call src,flow/lib/route.tcl) $(TOP_SETUP) $(TOP_SDC)
 	DESIGN=wge_top $(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
 # Repair on the extracted routed wires, then a new detailed route
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(call src,flow/wge_top/route_eco.tcl flow/wge_top/tile_trim.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(call src,flow/wge_top/route_eco.tcl flow/wge_top/clock_align.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/route_eco.tcl 2>&1 | tee $(@D)/logs/5_eco.log
 
 # Threshold-voltage swap on the critical paths, which keeps the routing
