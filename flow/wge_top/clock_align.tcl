@@ -10,7 +10,15 @@
 # 70.7 ps at SS, and the inner tiles' registers came up to 63 ps before the
 # top registers' mean. Global-route parasitics were no nearer (+24 to +120
 # ps on the same groups), so the groups are aligned here, on the extracted
-# wires, before the repair round's hold repair.
+# wires, in a stage of its own (align.tcl) that routes every net again
+# behind it. The repair round comes after, on the wires extracted once more:
+# an edit leaves the nets that it touches without parasitics until they are
+# routed, and a repair in the same session sees their clocks early. On top
+# attempt 7, whose repair followed the alignment in one session, a cell put
+# ahead of the north gate root on its 158 um input net made its registers
+# read 22.6 ps earlier at SS and 27.8 ps at FF in the session instead of a
+# cell later, and after routing the grad_tdata port registers below it were
+# up to 28 ps short of hold.
 #
 # A group is a tile (its clk pin plus the tile's mean insertion), a region
 # root or a gate root of the top (the clk registers below it), or an SRAM.

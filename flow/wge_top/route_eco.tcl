@@ -2,77 +2,18 @@
 # route_eco.tcl  wge_top repair on the routed database
 # ============================================================================
 
-# One repair round timed with the routed wires extracted: slew, setup and
-# hold, in that order. Cells that were there before stay where they are, and
-# only new and resized cells are legalised. The detailed router then routes every signal
-# net again on its guides, since routing only the changed nets among the old
-# wires left broken nets.
+# One repair round on the aligned tree (align.tcl), timed with the routed
+# wires extracted: clock slew, setup and hold, in that order, then every net
+# routed again (routed.tcl).
 
 source flow/wge_top/setup.tcl
+source flow/wge_top/routed.tcl
 
-# The stage is opened without wire estimates, since the routed wires are
-# extracted below
-set ::clock_tree_built 1
-read_kit_liberty
-read_macro_liberty
-read_db $build/5_route.odb
-apply_top_settings
-set_routing_layers -signal $signal_layers -clock $clock_layers
-read_constraints
-
+open_routed 5_align
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Parasitics of the routed wires
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
-
-# No wire estimate is made in this session: an estimate would record every
-# later edit as stale and stop the resizer (EST-0104). Nets that the resizer
-# changes are timed from their global routes.
+extract_routed 5_align
 report_top_stage 5_eco_before
-
-# ----------------------------------------------------------------------------
-# Snapshot
-# ----------------------------------------------------------------------------
-
-# Each net's pins with their cells' masters and places, and each cell's
-# master, so that the changes can be found afterwards
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lassign [$inst getLocation] x y
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@$x,$y"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [net_signature $net]
-}
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Clock chains
-# ----------------------------------------------------------------------------
-
-source flow/wge_top/clock_align.tcl
+snapshot_routed
 
 # ----------------------------------------------------------------------------
 # Clock slew
@@ -116,66 +57,23 @@ utl::info FLW 174 "[dict size $upsized] clock buffers upsized"
 # does not load. Rerouting only the changed nets was tried on the third
 # pass (77 hold buffers, 154 nets): the router's first pass grew to 603,368
 # violations and then crashed.
-repair_design
+#
+# Slew and load are repaired with a margin of 10% for the same reroute: on
+# top attempt 6, repaired here to the limits, the command's electrical
+# check found one pin over after it, wire4386/A at 332 ps against 320 ps.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 set eco_hold_margin 12
 repair_hold $eco_hold_margin
 
 # ----------------------------------------------------------------------------
-# Legalise the changes
+# Legalise and route
 # ----------------------------------------------------------------------------
 
-set held {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-
-# The changed nets get new guides, then every signal net loses its wires
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
-    incr changed
-}
-utl::info FLW 168 "[expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added (net), $changed nets changed"
-
-global_route -end_incremental \
-    -congestion_report_file $build/reports/5_eco.congestion.rpt
-
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-detailed_route -output_drc $build/reports/5_eco.drc.rpt -verbose 1
-if {![design_is_routed -verbose]} {
-    utl::error FLW 169 "Detailed route left nets unrouted"
-}
+reroute_changes 5_eco
 
 save_stage 5_eco
 
 # The figures are read from the routed wires, extracted again
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/5_eco.spef
-read_spef -corner slow $build/5_eco.spef
-read_spef -corner fast $build/5_eco.spef
+extract_routed 5_eco
 report_top_stage 5_eco

@@ -73,8 +73,12 @@ $(TOP)/4_eco.odb: $(TOP)/4_cts.odb $(call src,flow/wge_top/eco.tcl flow/wge_top/
 $(TOP)/5_route.odb: $(TOP)/4_eco.odb $(call src,flow/lib/route.tcl) $(TOP_SETUP) $(TOP_SDC)
 	DESIGN=wge_top $(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
+# Clock groups aligned on the extracted routed wires, then a new detailed route
+$(TOP)/5_align.odb: $(TOP)/5_route.odb $(call src,flow/wge_top/align.tcl flow/wge_top/routed.tcl flow/wge_top/clock_align.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
+	$(OPENROAD) flow/wge_top/align.tcl 2>&1 | tee $(@D)/logs/5_align.log
+
 # Repair on the extracted routed wires, then a new detailed route
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(call src,flow/wge_top/route_eco.tcl flow/wge_top/clock_align.tcl flow/wge_top/clock_report.tcl) $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/5_eco.odb: $(TOP)/5_align.odb $(call src,flow/wge_top/route_eco.tcl flow/wge_top/routed.tcl) $(TOP_SETUP) $(TOP_SDC)
 	$(OPENROAD) flow/wge_top/route_eco.tcl 2>&1 | tee $(@D)/logs/5_eco.log
 
 # Threshold-voltage swap on the critical paths, which keeps the routing
@@ -105,6 +109,7 @@ top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-eco:       $(TOP)/4_eco.odb
 top-route:     $(TOP)/5_route.odb
+top-align:     $(TOP)/5_align.odb
 top-route-eco: $(TOP)/5_eco.odb
 top-vt-eco:    $(TOP)/5_vt.odb
 top-final:     $(TOP)/6_final.gds runs/wge_top_route.png
@@ -115,7 +120,7 @@ top-check: $(TOP)/3_place.odb
 clean-top:
 	rm -rf $(TOP)
 
-.PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-route top-route-eco top-final top-check clean-top
+.PHONY: tile-views top-synth top-floorplan top-place top-cts top-eco top-route top-align top-route-eco top-vt-eco top-final top-check clean-top
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -97,8 +97,14 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 set setup_after [worst max]
 set hold_after  [worst min]
 utl::info FLW 254 "after: $swapped cells to LVT, setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"
-if {$setup_after < $setup_before || $hold_after < 0} {
+# The swap may not cost setup, nor take hold below zero. Hold that was
+# already short before it is the routed repair round's, and is reported here
+# for the command's timing checks to judge.
+if {$setup_after < $setup_before || ($hold_after < 0 && $hold_after < $hold_before)} {
     utl::error FLW 255 "the swap left setup at [format %.1f $setup_after] ps and hold at [format %.1f $hold_after] ps"
+}
+if {$hold_after < 0} {
+    utl::warn FLW 256 "hold is [format %.1f $hold_after] ps in this session after the routed repair round"
 }
 
 save_stage 5_vt
