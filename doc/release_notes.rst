@@ -299,3 +299,31 @@ the top's hold buffers (5,666 against 3,000), the tile's hold buffers
 against +10, at an SRAM input). The runs, the figures against every target
 and their causes are in the run record "Clock distribution of both levels
 for release 1.2", sections 5 to 8.
+
+6 After release 1.2: the release 1.3 candidate
+==============================================
+
+The flow was changed after release 1.2 from readings of its routed top (run
+record "Clock distribution of both levels for release 1.2", sections 9 to
+12): the wire estimates on which the top's tree was balanced were off by
+group by -25 to +45 ps at SS, the global-route parasitics by +24 to +120
+ps, and of its 5,666 hold buffers 2,166 served scan inputs, 1,730 the 192
+``grad_tdata`` port registers and 1,015 the SRAM inputs.
+
+* The top's clock groups (tiles, region roots, gate roots, SRAMs) gain or
+  lose delay cells on the extracted wires of the routed top, in a stage of
+  their own (``5_align``) that routes every net again before the repair
+  round; clock pins far from their leaf join a nearer leaf.
+* SRAMs may take their clock from the delay chains ahead of the region
+  roots, so that each can lead the registers.
+* The top's scan chains are ordered again by clock leaf once the tree
+  exists.
+* Hold is repaired first with the kit's hold buffers (HB4xp67), to -10 ps,
+  then with BUFx2 to the margin, at both levels; the top repairs no hold on
+  global routes.
+
+The head builds the resulting candidate (tile build 3, top attempt 10). It
+has not been built in a clean clone, so it is not a release; a clean build
+started at commit 3e9d544 was stopped to leave the machine to the
+candidate's runs. The candidate's figures against the targets are given in
+the README and in the run record, section 12.

@@ -370,3 +370,261 @@ The layout pictures ``runs/wge_tile_route.png`` and ``runs/wge_top_route.png``
 are those of tile build 2 and top attempt 5, and
 ``runs/clock_trees_excerpts.txt`` holds the tools' own lines of attempts 1
 to 3.
+
+9 After release 1.2: where its clock and hold buffers came from
+----------------------------------------------------------------
+
+The routed top of release 1.2 (its build folder, equal to the release
+build's) was read in scratch sessions before any change: the clock arrival
+of every register group with the stage's own wire estimates and with the
+extracted wires, the hold buffers by what they lead to, and the repair
+logs. None of these sessions wrote to a database of the flow.
+
+Wire estimates against extracted wires. Each figure is the mean clock
+arrival of a group at the stage named, less the same at ``5_route`` with its
+wires extracted, in ps. "Placement" is the estimate on which the clock stage
+balanced (``4_eco``, M7 figures for clock wires); "global route" is
+``estimate_parasitics -global_routing`` after a global route of ``4_eco``.
+
+======================================  =======================  =========================
+Group                                   Placement, SS / FF       Global route, SS / FF
+======================================  =======================  =========================
+west regions and their gate roots       +25 to +38 / +7 to +17   +104 to +113 / +74 to +82
+feed region                             +30 / +9                 +108 / +78
+north region and gate root              -25 to -17 / -32 to -28  +97 to +105 / +70 to +74
+east regions and their gate roots       -10 to -1 / -16 to -12   +52 to +80 / +34 to +56
+inner tiles' clk pins (r0, r1; c1, c2)  +35 to +45 / +20 to +32  +65 to +120 / +50 to +97
+outer tiles' clk pins                   -17 to +29 / -19 to +14  +24 to +86 / +14 to +64
+SRAM clk pins                           -8 to +26 / -14 to +7    +56 to +115 / +39 to +84
+======================================  =======================  =========================
+
+The clock stage balanced on estimates of the first kind, so the routed west and feed
+regions and the inner tiles came early and the north late; the routed repair
+round's trim only shortened chains. The second column, on which the
+global-route repair round repaired hold, is further off still, and in the
+direction that makes the clock look late everywhere.
+
+Hold buffers. Each of the 5,666 hold buffers was followed forward through
+other buffers and inverters to the pin that it serves:
+
+===============================================================  =======
+Served pin                                                       Buffers
+===============================================================  =======
+scan inputs (SI) of the top's registers                          2,166
+data inputs (D) of the top's registers                           2,178
+of these, the 192 port registers of ``grad_tdata`` (about nine)  1,730
+SRAM inputs                                                      1,015
+other logic                                                      307
+===============================================================  =======
+
+The repair logs report 3,476 inserted at the clock stage, 1,256 in the
+global-route round and 892 in the routed repair round. The scan chains were
+stitched at placement by location alone, so that neighbouring links joined
+registers of different leaves, regions and gates (2,118 of 5,774 links
+shared a leaf). The ``grad_tdata`` registers capture a port whose hold
+budget counts from the register nearest the mean arrival; at FF the
+derates on both clock paths and the north strip's lateness leave each of
+them about 70 ps to cover. Three SRAMs had no early net within reach and
+kept no lead (section 8).
+
+The hold buffer was always BUFx2: the kit's list bars every ``*xp*`` cell,
+and with it the kit's hold buffers HB1xp67 to HB4xp67. On the release's
+clock stage with its 3,476 hold buffers taken out, a repair to the same
+margin inserted 3,462 BUFx2 with the list as it is and 1,612 HB4xp67 with
+the hold buffers free, to the same worst hold and setup.
+
+10 Attempts 6 to 9
+------------------
+
+Each change below comes from the readings of section 9. The attempts ran
+in build folders of their own, from release 1.2's placement (attempts 6 and
+7) or from its tile placement (attempt 9), at eight threads.
+
+================  ===========================================================
+Run               What it is
+================  ===========================================================
+top attempt 6     release 1.2's top placement with the clock groups aligned
+                  in the routed repair round (``clock_align.tcl``) and the
+                  SRAMs free to join delay-chain nets
+top attempt 7     attempt 6 with the scan chains ordered again by clock leaf
+                  after the tree (``restitch.tcl``) and no hold repair in
+                  the global-route round
+tile build 3      release 1.2's tile placement with hold repaired first
+                  with the kit's hold buffers (``repair_hold``)
+top attempt 9     attempt 7 against tile build 3, its top placed again,
+                  with the same hold repair, the alignment as a stage of its
+                  own (``align.tcl``) ahead of the routed repair round, and
+                  slew repaired there with 10% margin
+================  ===========================================================
+
+An eighth run, the tile with the kit's hold buffers alone, was stopped
+after its tile stages: the coarse HB4xp67 left the tile's hold at +6.1 ps
+against its 15 ps margin and its setup at +7.1 ps in the flow's own
+reports (against +10.5 and +23.5 ps in release 1.2), which led to the
+two-pass repair (``flow/lib/kit.tcl``).
+
+Attempt 6 aligned the groups inside the routed repair round: on
+``5_route`` it added 34 delay cells (to the west and feed regions, the
+tiles and the north root) against targets of 553 / 359 ps, and every SRAM
+took a lead of 20 to 117 ps at SS (none warned FLW-0141). Its ``vt_eco``
+stage then stopped on hold that the repair round had left at -2.6 ps (an
+input port into the scan stage ``scan_in_stage[4]_reg``, whose input wire
+came out 14 ps faster after the full reroute). With that stage's check
+changed to warn (section 11), attempt 6 was finished and measured.
+
+Attempt 7 stopped in the same stage at -25 ps of hold on the
+``grad_tdata`` port registers. Its alignment had put a cell ahead of the
+north gate root on the root's 158 um input net. A scratch session on
+attempt 7's ``5_route`` with the same insertion read that group's mean
+22.6 ps earlier at SS and 27.8 ps at FF than before it, where it comes a
+cell later once routed: the edited nets lose their extracted parasitics
+until they are routed again, so the hold repair in the same session saw
+the clock early. Attempt 7's alignment had also moved every group by at
+least one cell (56 cells) for no gain in spread; the choice of targets now
+prefers fewer cells among equal spreads, which gave 30 cells on the same
+data. Attempt 9 therefore aligns in a stage of its own (``5_align``) and
+repairs on the wires extracted after it.
+
+Attempt 9's whole run with ``--record`` failed one check, ``clocks``: one
+register clock pin at 63.7 ps at TT against 60 ps
+(``u_grad_entry.skew[0].u_data.stage[0].value[30]_reg``). The tree builder
+had left that register 95 um from its leaf buffer
+(``clknet_leaf_28_clk_root_north4065``, 138 um across), and the clock
+stage's leaf cutting (``eco.tcl``) skips a leaf that also drives one of the
+builder's dummy loads. Attempt 10 is attempt 9 again from ``5_align``, in
+which every register clock pin more than 40 um from its leaf buffer now
+joins the nearest leaf buffer of the same tree (``align.tcl``; 12 pins on
+attempt 9's data, the farthest 64 um from its new buffer).
+
+The figures of the attempts are given in the following table, from ``make
+check-skew check-flat``, the command's runs (the whole run with
+``--record`` for attempts 9 and 10, ``--only timing`` for attempt 6, whose
+failing check was its one pin over the slew limit) and
+its power report at TT on the workload for attempts 9 and 10; hold buffers
+and clock cells are counted by instance name in ``6_final``. Power rests on
+the SRAMs' typical-only views and is an estimate.
+
+======================================  ================  ================  ================  =========
+Figure                                  Release 1.2       Attempt 6         Attempt 9         Target
+======================================  ================  ================  ================  =========
+Top whole run                           PASS, 30 checks   FAIL, electrical  FAIL, clocks      PASS
+Top setup SS / hold (command)           +14.3 / +2.9 ps   +17.6 / +6.2 ps   +31.9 / +6.2 ps   +10 ps
+Flat setup SS / hold FF                 +26.3 / +2.9 ps   +17.6 / +6.2 ps   +31.9 / +4.2 ps   +10 ps
+Skew across both levels, SS / FF        89.0 / 77.1 ps    57.7 / 69.2 ps    73.9 / 59.2 ps    80 ps
+Top registers, SS / FF                  70.7 / 77.1 ps    41.5 / 59.1 ps    47.8 / 54.3 ps    40 ps
+Tile mean less top mean, SS / FF        -11.6 / -23.1 ps  +10.5 / -9.6 ps   +10.0 / -9.1 ps   10 ps
+Edge pairs, SS / FF                     58.5 / 49.4 ps    28.5 / 44.4 ps    42.6 / 29.7 ps    30 ps
+Tile-to-tile pairs, SS / FF             57.2 / 28.5 ps    19.3 / 28.6 ps    27.9 / 29.2 ps    30 ps
+Top hold buffers                        5,666             4,850             2,059             3,000
+Top clock cells (``clk*``), TT          1,504, 5.25 mW    1,540             1,550, 5.44 mW    4.0 mW
+Balancing delay cells (``clkdelay``)    247               283               286               .
+Top with its tiles, TT                  181.5 mW          .                 179.7 mW          184 mW
+Port skew / clock slew, top             46.5 / 38.4 ps    .                 27.1 / 63.7 ps    55.6 / 60
+======================================  ================  ================  ================  =========
+
+Attempt 6 is release 1.2's tile; attempts 9 and 10 are tile build 3's.
+Attempt 9's 2,059 hold buffers are 407 HB4xp67 and 1,652 BUFx2, at 0.38 mW
+against release 1.2's 1.07 mW. Tile build 3 against release 1.2's tile
+(tile whole runs with ``--record``):
+
+==============================  ================  ================  ============
+Figure                          Release 1.2       Tile build 3      Target
+==============================  ================  ================  ============
+Tile whole run                  PASS, 27 checks   PASS, 27 checks   PASS
+Setup SS / hold (whole run)     +28.3 / +10.5 ps  +23.8 / +11.0 ps  .
+Hold buffers                    1,346             808               700
+Tile power, TT                  11.71 mW          11.59 mW          12.0 mW
+Tree cells, TT                  386, 1.77 mW      377, 1.71 mW      2.0 mW
+Worst tile's spread, SS / FF    34.2 / 19.0 ps    32.7 / 20.3 ps    40 ps
+Mean insertion, SS / FF (view)  214.4 / 125.5 ps  214.0 / 125.2 ps  230 at SS
+==============================  ================  ================  ============
+
+Tile build 3's 808 hold buffers are 210 HB4xp67 and 598 BUFx2. The
+worst tile's spread is ``make check-skew``'s on attempt 9.
+
+11 Changes to the flow
+----------------------
+
+The flow as committed after this work differs from release 1.2's in these
+points; each names its reading.
+
+* ``flow/wge_top/clock.tcl``: an SRAM may join a net of the delay chain
+  ahead of a region or gate root, which arrives earlier than the register
+  trees below (section 9: three SRAMs found no early net). After the tree is
+  built, ``flow/wge_top/restitch.tcl`` orders chains 12 to 15 again, a leaf
+  at a time, keeping each chain's registers and ends (links on one leaf
+  2,028 to 5,095 of 5,774 on attempt 9). Hold is repaired with
+  ``repair_hold``.
+* ``flow/lib/kit.tcl``: ``repair_hold`` repairs hold first with the kit's
+  RVT hold buffers free, to -10 ps, then with BUFx2 to the margin (trial
+  figures in its comment). Both levels use it.
+* ``flow/lib/route.tcl`` with ``route_hold_repair 0`` in the top's setup: no
+  hold repair on global routes at the top (section 9, second column).
+* ``flow/wge_top/align.tcl`` (new stage ``5_align``): register clock pins
+  far from their leaf move to a nearer leaf of the same tree, and
+  ``flow/wge_top/clock_align.tcl`` aligns the tiles, region roots, gate roots
+  and SRAMs on ``5_route``'s extracted wires; every net is routed again.
+  It replaces ``tile_trim.tcl``, which only shortened chains.
+* ``flow/wge_top/route_eco.tcl``: the repair round reads ``5_align``,
+  reads the port budgets again on the extracted wires, and repairs slew and
+  load with 10% margin. Its shared steps are in ``flow/wge_top/routed.tcl``.
+* ``flow/wge_top/vt_eco.tcl``: the stage stops only if its swap costs setup
+  or takes hold below zero; hold already short before it is reported with
+  FLW-0256 and left to the command's checks.
+* ``flow/wge_top/eco.tcl`` and ``clock_report.tcl``: shared clock helpers
+  moved into ``clock_report.tcl``; the refactored ``eco.tcl`` gave a
+  ``4_eco`` database equal byte for byte to release 1.2's from the same
+  ``4_cts``.
+
+12 Attempt 10, the release 1.3 candidate
+-----------------------------------------
+
+Attempt 10 is the head's flow (commit 3e9d544; every build input equals
+the build folder's, and ``make -n`` there redoes no stage). Its tile is tile
+build 3, whose floorplan and placement were taken from release 1.2's build
+folder: their inputs differ only by the hold repair procedure added to
+``flow/lib/kit.tcl``, which those stages do not call. The top was placed
+again against tile build 3's views.
+
+* The command's whole run with ``--record`` on the top: ``SIGNOFF PASS
+  wge_top``, 29 checks (``record`` not applicable under ``--record``);
+  setup +32.9 ps, hold +5.1 ps, 179.7 mW with its tiles (an estimate), IR
+  drop 1.53%, port skew 27.1 ps, clock slew 42.7 ps. The tile's whole run
+  (tile build 3) passed 27 checks. Excerpts: ``runs/wge_tile_candidate13.txt``
+  and ``runs/wge_top_candidate13.txt``; ``runs/signoff.csv`` holds both
+  runs' figures.
+* Every project check passed (``make -k -j2`` of all eleven, exit status
+  0): scan shift of both levels (16 chains, 3,558 cycles at the top), the
+  four-state check, the SLVT share, the top's floorplan (79 checks), flat
+  timing and skew at SS and FF, view insertion, model comparison, the
+  abstract and the twelve hand-off SDCs.
+
+======================================  ================  ================  =========
+Figure                                  Release 1.2       Attempt 10        Target
+======================================  ================  ================  =========
+Top setup SS / hold (whole run)         +14.3 / +2.9 ps   +32.9 / +5.1 ps   +10 ps
+Flat setup SS / hold FF                 +26.3 / +2.9 ps   +32.9 / +4.4 ps   +10 ps
+Flat hold SS                            +36.4 ps          +14.0 ps          .
+Skew across both levels, SS / FF        89.0 / 77.1 ps    73.3 / 60.8 ps    80 ps
+Top registers, SS / FF                  70.7 / 77.1 ps    42.5 / 55.8 ps    40 ps
+Tile mean less top mean, SS / FF        -11.6 / -23.1 ps  +9.9 / -9.2 ps    10 ps
+Edge pairs, SS / FF                     58.5 / 49.4 ps    42.7 / 25.0 ps    30 ps
+Tile-to-tile pairs, SS / FF             57.2 / 28.5 ps    27.9 / 29.2 ps    30 ps
+Top hold buffers                        5,666, 1.07 mW    2,067, 0.39 mW    3,000
+Tile hold buffers                       1,346             808               700
+Top clock cells (``clk*``), TT          1,504, 5.25 mW    1,550, 5.42 mW    4.0 mW
+Top with its tiles, TT                  181.5 mW          179.7 mW          184 mW
+Port skew / clock slew, top             46.5 / 38.4 ps    27.1 / 42.7 ps    55.6 / 60
+======================================  ================  ================  =========
+
+Met on the candidate and missed on release 1.2: skew across both levels,
+the tile registers' mean against the top's, and the top's hold buffers.
+Still missed: the top registers' spread (42.5 / 55.8 ps), the edge pairs
+at SS against the plan's 30 ps (35 of 403 pairs; the tile-to-tile pairs
+are within it), the tile's hold buffers (808), the top's clock cells
+(5.42 mW) and flat hold at FF (+4.4 ps). Attempt 10's hold buffers are
+412 HB4xp67 and 1,655 BUFx2 at the top.
+
+Not run on the candidate: a build in a clean clone (one was started at
+commit 3e9d544 and stopped to leave the cores to the candidate's runs),
+power and IR drop at SS and FF, and CI on the head.

@@ -99,3 +99,7 @@ clock_1_2_attempt4,wge_top,3,5_eco,34869,82762.8,490.752 x 285.120,0.593,-43.6,-
 clock_1_2_attempt5,wge_top,3,5_vt,34132,82708.9,490.752 x 285.120,0.592,14.3,0.0,2.9,clock_trees.rst,,0
 clock_1_2_power_corners_5,wge_tile,3,6_final,,,,,,,,clock_trees.rst,,
 clock_1_2_power_corners_5,wge_top,3,6_final,,,,,,,,clock_trees.rst,,
+clock_after_1_2_tile3,wge_tile,3,5_1_grt,27707,3669.3,73.008 x 86.400,0.585,23.8,0.0,11.0,clock_trees.rst,,0
+clock_after_1_2_attempt6,wge_top,3,5_vt,33352,82653.0,490.752 x 285.120,0.592,17.6,0.0,6.2,clock_trees.rst,,
+clock_after_1_2_attempt9,wge_top,3,5_vt,30558,82463.2,490.752 x 285.120,0.590,31.9,0.0,6.2,clock_trees.rst,,0
+clock_after_1_2_attempt10,wge_top,3,5_vt,30566,82463.9,490.752 x 285.120,0.590,32.9,0.0,5.1,clock_trees.rst,,0

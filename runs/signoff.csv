@@ -1,30 +1,30 @@
 name,figure,value
 wge_tile,bench_pass_cycles,3281
 wge_tile,bench_slots,3198
-wge_tile,cell_area_um2,3674.41
+wge_tile,cell_area_um2,3641.38
 wge_tile,core_area_um2,6268.47
 wge_tile,die_area_um2,6307.89
 wge_tile,excepted_endpoints,0
 wge_tile,exceptions,2
-wge_tile,hold_slack_ns,0.010488
+wge_tile,hold_slack_ns,0.011011
 wge_tile,period_ns,1.111
-wge_tile,power_mw,11.7092
-wge_tile,setup_slack_ns,0.028293
+wge_tile,power_mw,11.5882
+wge_tile,setup_slack_ns,0.023763
 wge_tile,synth_cells,25760
 wge_tile,timed_endpoints,14208
-wge_tile,wire_length_um,114344
+wge_tile,wire_length_um,112347
 wge_top,bench_pass_cycles,3281
 wge_top,bench_slots,3198
-wge_top,cell_area_um2,3990.69
+wge_top,cell_area_um2,3745.67
 wge_top,core_area_um2,139658
 wge_top,die_area_um2,139923
 wge_top,excepted_endpoints,296
 wge_top,exceptions,18
-wge_top,hold_slack_ns,0.002886
+wge_top,hold_slack_ns,0.005095
 wge_top,max_delays_ns,2.111
 wge_top,period_ns,1.111
-wge_top,power_mw,181.529
-wge_top,setup_slack_ns,0.014316
+wge_top,power_mw,179.684
+wge_top,setup_slack_ns,0.032899
 wge_top,synth_cells,18872
-wge_top,timed_endpoints,26622
-wge_top,wire_length_um,171857
+wge_top,timed_endpoints,26620
+wge_top,wire_length_um,172851

@@ -10,22 +10,23 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ![Routed top level](runs/wge_top_route.png)
 
-## Status: release 1.2, signed off
+## Status: release 1.2 signed off; a 1.3 candidate at the head
 
 Release 1.2 is commit a0ee4ab. It was built by `make -j3 signoff` in a
 clean clone of that commit with `build/` empty (record "Release 1.2 build:
 make signoff"), which gave `SIGNOFF PASS` at both levels with `--release`,
-passed every project check and exited with status 0 (2 h 26 min). The commits
-after it change only records and documents. `signoff/pending` is empty.
+passed every project check and exited with status 0 (2 h 26 min). Release
+1.1 is commit 78b8b6e and still builds there.
 
-Release 1.2 redesigns the clock distribution of both levels at release
-1.1's RTL and outlines: a tile tree of its own on LVT buffers, the hop
-budgets' neighbour skew derived from the best top tree (80 ps at SS, 70 ps
-at FF), the top's SRAM clocks set ahead of its registers, and a
-threshold-voltage swap on the routed top. Several of its clock targets are
-missed, as listed below; the Tuna-WGE release notes, section 5, and the run
-record "Clock distribution of both levels for release 1.2" give the
-attempts and causes. Release 1.1 is commit 78b8b6e and still builds there.
+The flow has changed since release 1.2 (commits 4a03a03 to 3e9d544): the
+top's clock groups are aligned on extracted wires in a stage of their own,
+the SRAM clocks take their lead from delay-chain nets, the scan chains are
+ordered by clock leaf, and hold is repaired with the kit's hold buffers
+first. The head therefore builds a release 1.3 candidate, not release 1.2.
+The candidate (tile build 3 and top attempt 10 in the run record "Clock
+distribution of both levels for release 1.2", sections 9 to 12) passed the
+tile's whole run, the top's whole run as given below, and every project
+check. It has not been built in a clean clone, so it is not a release.
 
 The RTL is frozen as of commit cbb824d. An RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. Each
@@ -35,10 +36,22 @@ Tuna-WGE release notes.
 ## Targets and results
 
 The targets are listed against the results of release 1.2 in the following
-table, from the release 1.2 build unless the run column names another. The
-sign-off figures of both levels are on record in `runs/signoff.csv`, which
-that build's whole runs matched. SRAM paths and power rest on the SRAMs'
-typical-only views and are estimates.
+table, from the release 1.2 build unless the run column names another. SRAM
+paths and power rest on the SRAMs' typical-only views and are estimates.
+`runs/signoff.csv` now holds the candidate's sign-off figures (tile build 3
+and top attempt 10), against which `make signoff` at the head compares.
+
+The candidate at the head (run record "Clock distribution of both levels
+for release 1.2", section 12) changes these rows: top setup / hold +32.9 /
++5.1 ps, flat setup at SS +32.9 ps and flat hold at FF +4.4 ps (**miss**);
+skew across both levels 73.3 / 60.8 ps (met); top registers 42.5 / 55.8 ps
+(**miss**); tile mean less top mean +9.9 / -9.2 ps (met); edge pairs 42.7 /
+25.0 ps and tile-to-tile pairs 27.9 / 29.2 ps (**miss** of the 30 ps at SS,
+35 of 403 edge pairs); hold buffers tile 808 (**miss**), top 2,067 (met);
+top clock cells 1,550, 5.42 mW (**miss**); tile 11.59 mW, top with its tiles
+179.7 mW; port skew / clock slew 27.1 / 42.7 ps; tile whole run `SIGNOFF
+PASS` (27 checks), top `SIGNOFF PASS` (29 checks), both with `--record`,
+and every project check passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,26 +86,34 @@ typical-only views and are estimates.
 
 ## Open work
 
-The misses marked above stay open after the attempts in the run record
-"Clock distribution of both levels for release 1.2". Their causes:
+The misses marked above stay open. Release 1.2's causes are given in the
+run record "Clock distribution of both levels for release 1.2", sections 7
+and 9; the candidate at the head works on most of them (sections 10 to
+12). What remains:
 
-- The top's tree: its north strip is wire-heavy and the other regions
-  cell-heavy, so they scale apart between SS and FF; each region root has
-  its own delay chain; the inner tiles' channel nets are faster once routed
-  than estimated, so the column 2 tiles come early. Splitting the north
-  strip, one shared delay chain and balancing on routed wires are the next
-  steps; they were not tried.
-- The hop budgets' neighbour skew is taken by magnitude. Hold at a tile
-  input needs only the capture-late side (30.6 ps at FF on attempt 1), so a
-  signed figure would cost fewer tile hold buffers; it was not adopted.
-- Three of the five SRAMs could not take their clock lead; `u_store0` comes
-  33.9 ps after the top registers' mean at SS, and `u_linebuf0`'s `ce_in`
-  keeps +2.9 ps of hold at FF.
+- The candidate is not a release: it needs `make -j3 signoff` in a clean
+  clone of the head, whose whole runs then compare with its figures in
+  `runs/signoff.csv`. A clean build of commit 3e9d544 was started and
+  stopped for lack of time.
+- The north strip is wire-heavy and scales apart from the other regions
+  between SS and FF, so the top's registers still spread beyond 40 ps at FF.
+  Splitting the strip into bands with stops of their own was not tried.
+- The top's clock cells take more than 4.0 mW; no change aimed at them.
+- The hop pairs now lie within 43 ps at SS and 30 ps at FF, while the hop
+  budgets still assume 80 / 70 ps (specification, section 8.1). A smaller
+  figure, with the tile closed again against it, would cut the tile's hold
+  buffers; it was not done. The figure is also taken by magnitude, though
+  hold at a tile input needs only the capture-late side.
+- Flat hold at FF stays under +10 ps: the routed repair round routes every
+  net again after its hold repair, and that reroute moves single paths by
+  up to 15 ps.
 - The tile's timing views keep `write_timing_model`'s form, and flat timing
   of both netlists judges the hop (Tuna-WGE integration, section 9).
 - Shift power, dynamic drop and current density were not run, and the kit's
   technology LEF gives no current density limit. SRAM power is an estimate
-  at every corner.
+  at every corner. The candidate's power and drop at SS and FF were not run.
+- The integration notes describe release 1.2, and their port slack, IR and
+  power sections still give release 1.1's figures.
 
 ## Use
 
@@ -107,9 +128,9 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 | `make model-test` | reference model against hand-worked cases and numpy vectors |
 | `make lanes` | tile synthesis at one, two and three lanes |
 | `make tile` | tile to GDS, LEF and timing views |
-| `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the repair round on the routed database, fill and extraction |
+| `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the clock alignment and the repair round on the routed database, the Vt swap, fill and extraction |
 | `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
-| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 26 min from a clean clone at commit a0ee4ab, exit status 0) |
+| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 26 min from a clean clone at commit a0ee4ab, exit status 0; not yet run at the head) |
 | `make -j2 power-corners` | the command's power and IR checks alone at SS and FF on the routed databases, each tile counted at its own power at that corner |
 | `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-view-insertion check-model-compare check-abstract check-handoff-sdc` | the project's own checks |
 
