@@ -49,78 +49,43 @@ it.
 1.2 Builds
 ----------
 
-The figures in these notes are those of release 1.1, whose build is the
-third closure build (record "Third closure build: make signoff"). Its whole
-runs give ``SIGNOFF PASS`` at both levels with ``--release``, and every
-project check of that commit passes. Its databases equal those of the second
-closure build (record "Second closure build: make signoff") byte for byte,
-the SPEFs but for their date line, so a figure read on either stands for
-both. Every figure below is from these two builds unless its row or sentence
-names another run. Release 1.2 redesigns the clock distribution of both
-levels (Tuna-WGE release notes, section 5), so the current commit builds
-other databases than release 1.1. Its candidate's figures are given where a
-sentence or table names release 1.2: the core clock (section 4.1), the hop
-budgets (section 5.3), the hand-off SDCs, which carry its own arrivals
-(section 5.2), and the open items (section 10). The other figures, among
-them the top's port slacks (section 5.1), the IR drop (section 3) and power
-(section 8), are release 1.1's and were not written again for release 1.2;
-the run record "Clock distribution of both levels for release 1.2", section
-8, gives the candidate's power, IR drop and slacks. The runs are listed in
+The figures in these notes are those of release 1.3. Its build (record
+"Release 1.3 build: make signoff") reproduced the databases of the release
+1.3 candidate (tile build 3, top attempt 10, run record "Clock distribution
+of both levels for release 1.2", section 12) byte for byte, the SPEFs and
+GDS headers but for their dates, so a figure read on either stands for
+both. Most figures were read from the candidate's build folder, which holds
+the sign-off command's whole runs of both levels, its power and IR checks
+at SS and FF, the project checks, the stage reports and the hand-off. A
+figure from any other run names that run beside it. The runs are listed in
 the following table.
 
-======================  ===================================================  ====================================
-Run                     Contents                                             Record
-======================  ===================================================  ====================================
-release 1.2 candidate   tile build 2 and top attempt 5: the whole runs with  Clock distribution of both levels
-                        ``--record``, power corners and every project check  for release 1.2
-third closure build     ``make signoff`` from a clean checkout: both levels  Third closure build: make signoff
-                        to GDS, the hand-off, the whole runs with
-                        ``--release`` and the project checks; the top's
-                        timing views in late and early form (section 9);
-                        release 1.1
-second closure build    the same at the commit before the views changed;     Second closure build: make signoff
-                        the figures of sections 4, 5 and 8 were read on it
-tile run                whole sign-off run of the tile with ``--release``,   Third closure build: make signoff;
-                        ``SIGNOFF PASS``, in the third closure build         tile verdict lines
-power corners           the command's power and IR checks alone at SS and    Power and static IR drop at SS and FF
-                        FF on the same databases (sections 3 and 8)
-first closure build     ``make signoff`` with the new scan stitch and the    Closure build: make signoff
-                        tile's hop budgets
-release build           release 1.0                                          Release build: make signoff
-clean build             the first ``make signoff`` from a clean checkout     Clean build: make signoff
-third pass              third routed top of the first full pass and its      wge_top third pass and whole sign-off
-                        whole sign-off run
-======================  ===================================================  ====================================
+=====================================================  ============================================================
+Run                                                    Contents
+=====================================================  ============================================================
+release 1.3 build                                      ``make -j3 signoff`` in a clean clone of commit 6d07cc8:
+                                                       both levels to GDS, the hand-off, the whole runs with
+                                                       ``--release`` (``SIGNOFF PASS``, 28 checks for the tile
+                                                       and 30 for the top) and every project check (record
+                                                       "Release 1.3 build: make signoff")
+release 1.3 candidate (tile build 3, top attempt 10)   the same databases, built before in folders of their own,
+                                                       with the whole runs under ``--record`` (run record "Clock
+                                                       distribution of both levels for release 1.2", sections 10
+                                                       to 12)
+power corners                                          the command's power and IR checks alone at SS and FF on
+                                                       the candidate's databases, each check passed (record
+                                                       "Release 1.3 build: make signoff", section 5)
+third closure build                                    release 1.1, for the clock slew at the top's ``clk`` pin
+                                                       (section 9) and the start points of the SRAM enables
+                                                       (section 7), which were not measured again (run record
+                                                       "Third closure build: make signoff")
+top attempt 1 of release 1.2                           the worst hop pairs from which the neighbour skew is
+                                                       derived (section 5.3, run record "Clock distribution of
+                                                       both levels for release 1.2", sections 5 and 6)
+=====================================================  ============================================================
 
-The first closure build took two changes after release 1.0. The top's scan
-stitch lets each chain end first take the flop nearest to its own pin, and
-the tile's hop budgets take a neighbour skew for each corner, which release
-1.1 keeps (section 5.3). The second closure build also estimates the top's
-clock wires with M7's figures while the top's tree is built and trimmed, and
-the third changed only how the top's timing views are written. In all three
-the tile's stage figures equal those of the clean build, and the top was
-built again from placement. The main figures of the earlier builds are
-compared below.
-
-==================================  ================  ================  ================
-Figure                              clean build       closure build     second and third
-                                                                        closure builds
-==================================  ================  ================  ================
-flat setup at SS / FF (ps)          -20.0 / +171.9    +4.7 / +272.6     +4.8 / +280.0
-flat hold at SS / FF (ps)           +11.8 / +4.0      +15.8 / +3.5      +28.4 / +4.0
-skew over all ``clk`` registers,    110.4 / 63.4      117.0 / 62.8      95.7 / 89.5
-SS / FF (ps)
-top registers at SS (ps)            528.3 to 610.6,   520.5 to 610.2,   554.4 to 606.6,
-                                    mean 561.8        mean 559.0        mean 580.3
-top registers at FF (ps)            336.0 to 376.6,   338.0 to 375.4,   345.9 to 401.8,
-                                    mean 359.7        mean 356.3        mean 370.0
-edge pairs, worst at SS / FF (ps)   78.2 / 29.9       77.3 / 29.0       59.6 / 54.5
-top's own setup / hold (ps)         +11.2 / +6.1      +21.6 / +9.2      +4.8 / +8.9
-top's static drop, VDD / VSS        1.28% / 1.19%     1.42% (worst)     1.48% / 1.45%
-                                    (third pass)
-power at TT, top with its tiles     190.0 mW (third   192.8 mW          192.9 mW
-(estimate)                          pass)
-==================================  ================  ================  ================
+The releases, the builds that made them and their figures are given in
+Tuna-WGE release notes, sections 1 to 6.
 
 2 Outline and abstract
 ======================
@@ -131,7 +96,9 @@ power at TT, top with its tiles     190.0 mW (third   192.8 mW          192.9 mW
 The top is the bounding rectangle of an L. The notch at its northwest corner
 is left to the tensor DMA and takes a quarter of the width and a third of the
 height. The tiles are placed R0 in three rows of four, row 0 beside the notch,
-on a grid of 0.432 um in x and 2.16 um in y.
+on a grid of 0.432 um in x and 2.16 um in y. The outlines are listed in the
+following table, as the whole runs of the release 1.3 candidate (tile build
+3, top attempt 10) measured them.
 
 ======  ======================================
 Figure  Outline (um)
@@ -157,9 +124,9 @@ each of its obstructions (M1 to M9, the threshold-voltage layers and
 to 190.08, and x 122.688 to 490.752 and y 190.08 to 285.12 um. The notch
 therefore carries no obstruction on any layer, and the chip can place cells
 and route wires there. ``make check-abstract`` checks the LEF for exactly
-this. The kit's technology LEF has no ``OVERLAP`` layer, so OpenROAD warns
-(ODB-0176) when it reads that line, which stands last in the ``OBS`` block
-for that reason.
+this, and passes on the candidate's LEF. The kit's technology LEF has no
+``OVERLAP`` layer, so OpenROAD warns (ODB-0176) when it reads that line,
+which stands last in the ``OBS`` block for that reason.
 
 2.3 Pins
 --------
@@ -167,9 +134,9 @@ for that reason.
 Pins sit on every fourth track, 0.192 um apart, with shapes 0.192 um deep.
 Positions in the following table run along the edge from the south or west
 corner, and tracks count the layer's tracks across that edge from the
-block's first track, from the pin order that ``make handoff`` wrote in the
-third closure build (``wge_top.pins``: 410 top pins; ``wge_tile.pins``: 217
-tile pins).
+block's first track, from the pin order that ``make handoff`` wrote for the
+release 1.3 candidate (tile build 3, top attempt 10), which lists 410 top
+pins in ``wge_top.pins`` and 217 tile pins in ``wge_tile.pins``.
 
 ================================================  =====  =====  ====================  ============
 Pins                                              Edge   Layer  Position (um)         Tracks
@@ -195,7 +162,7 @@ westmost.
 
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply. The
 tile routes M1 to M6. The supply pins are listed in the following table,
-from the LEF abstracts of the third closure build's hand-off.
+from the LEF abstracts of the candidate's hand-off.
 
 =====  =====  ====================================================================
 Level  Layer  Supply pins
@@ -217,32 +184,41 @@ sign-off fed only the M9 shapes.
 The static drop limit of 3% per rail is divided as 1% in the tile and 2% in
 the top (specification, section 7.3), so the block takes the whole 3% from
 its M9 pins down to the cells, and any drop in the chip grid comes on top.
-The drop at TT (0.70 V) on the workload power is listed below.
+The drop at TT (0.70 V) on the workload power is listed in the following
+table, from the whole runs of the release 1.3 candidate (tile build 3, top
+attempt 10).
 
-=====  ================  ================  ==================  ==========
-Level  VDD               VSS               Fed at              Run
-=====  ================  ================  ==================  ==========
-tile   0.31% (2.15 mV)   0.31% (2.16 mV)   48 M6 shapes a net  third
-                                                               closure
-                                                               build
-top    1.48% (10.4 mV)   1.45% (10.1 mV)   23 M9 shapes a net  third
-                                                               closure
-                                                               build
-=====  ================  ================  ==================  ==========
+==============  ================  ================  ==================
+Level           VDD               VSS               Fed at
+==============  ================  ================  ==================
+tile            0.29% (2.04 mV)   0.29% (2.02 mV)   48 M6 shapes a net
+top (estimate)  1.38% (9.69 mV)   1.53% (10.7 mV)   23 M9 shapes a net
+==============  ================  ================  ==================
 
-The two levels add to at most 1.79% on VDD and 1.76% on VSS at TT. The
-``[power]`` table of ``signoff/wge_top.toml`` names no sources, so the run
-holds all 23 M9 pin shapes of each net at the ideal supply. The chip grid
-must therefore connect all M9 straps of both nets and hold them at the
-supply. In the analysis of the top each tile draws the power of the tile run
-at its M6 pins, and each SRAM its Liberty power plus 3.0 mW.
+The two levels add to at most 1.68% on VDD and 1.82% on VSS at TT. The
+``[power]`` table of the top's limits (``signoff/wge_top.limits.toml``)
+names no sources, so the run holds all 23 M9 pin shapes of each net at the
+ideal supply. The chip grid must therefore connect all M9 straps of both
+nets and hold them at the supply. In the analysis of the top each tile draws
+the power of the tile run at its M6 pins, and each SRAM its Liberty power
+plus 3.0 mW. The SRAMs' views are typical only, so the top's figures are
+estimates.
 
-The same checks of the sign-off command, run at SS and FF (``make
-power-corners``, record "Power and static IR drop at SS and FF"), read
-1.55% on VDD in the top at SS (0.63 V) and 1.60% at FF (0.77 V), where the
-power is 1.26 times that at TT. With the tile's 0.33% the two levels add to
-at most 1.93% at FF, within the 3% budget. These figures rest on the SRAMs'
-typical-only views and are estimates.
+The same two checks of the sign-off command were run alone at SS (0.63 V)
+and FF (0.77 V) on the candidate's databases (the power corners), each tile
+counted at its own power at that corner. The drop at each corner is listed
+in the following table, with the sum of both levels on the worse rail.
+
+==============================  ===============  ===============  ===============
+Drop                            SS               TT               FF
+==============================  ===============  ===============  ===============
+tile, VDD / VSS                 0.29% / 0.28%    0.29% / 0.29%    0.31% / 0.31%
+top, VDD / VSS (estimate)       1.55% / 1.51%    1.38% / 1.53%    1.39% / 1.65%
+both levels, worse rail         1.83% (VDD)      1.82% (VSS)      1.96% (VSS)
+==============================  ===============  ===============  ===============
+
+At FF the top's power is 1.26 times that at TT. The worst sum, 1.96% on VSS
+at FF, is within the 3% budget.
 
 4 Clocks
 ========
@@ -252,42 +228,57 @@ typical-only views and are estimates.
 
 The arrivals from the ``clk`` pin are listed in the following table, in ps,
 each register taken midway between its early and late arrival, timed flat
-with both levels' netlists and extracted wires (``make check-skew``), for
-release 1.1 (second closure build) and for the release 1.2 candidate (top
-attempt 5 with tile build 2, run record "Clock distribution of both levels
-for release 1.2", section 8).
+with both levels' netlists and extracted wires, by ``make check-skew`` on the
+release 1.3 candidate (tile build 3, top attempt 10).
 
-===================================  ================  ================  ================  ================
-Figure                               1.1, SS           1.1, FF           1.2, SS           1.2, FF
-===================================  ================  ================  ================  ================
-top registers (5,670)                554.4 to 606.6    345.9 to 401.8    486.7 to 557.4    303.0 to 380.0
-mean over the top registers          580.3             370.0             535.9             348.2
-spread over the top registers        52.2              55.9              70.7              77.1
-tile registers (12 x 3,484)          546.9 to 642.6    312.2 to 383.8    480.7 to 569.6    304.4 to 356.4
-mean over the tile registers         587.8             350.1             524.3             325.1
-spread within one tile (worst)       61.6              32.5              34.2              19.0
-spread over top and tile registers   95.7 (max 100)    89.5 (max 100)    89.0 (max 100)    77.1 (max 100)
-tile clk pins                        269.6 to 311.2    173.4 to 201.3    260.5 to 332.9    178.4 to 216.1
-SRAM clk pins                        .                 .                 478.4 to 569.8    303.1 to 365.4
-===================================  ================  ================  ================  ================
+======================================  ================  ================
+Figure                                  SS                FF
+======================================  ================  ================
+top registers (5,670)                   515.8 to 558.3    319.8 to 375.6
+mean over the top registers             540.1             347.5
+spread over the top registers           42.5              55.8
+spread, top registers and tile means    54.0              55.8
+tile registers (12 x 3,484)             525.9 to 589.1    314.9 to 370.7
+mean over the tile registers            550.0             338.3
+tile mean less top mean                 +9.9              -9.2
+spread within one tile (worst)          32.7              20.3
+spread over top and tile registers      73.3 (max 100)    60.8 (max 100)
+tile ``clk`` pins                       315.6 to 342.5    199.7 to 225.9
+slew at the tile ``clk`` pins           18.7 to 98.3      14.5 to 96.0
+SRAM ``clk`` pins                       465.5 to 535.4    289.1 to 348.6
+======================================  ================  ================
 
-In release 1.2 the SRAM clock pins are meant to lead the register mean by
-50 ps, the SRAMs' hold constraint; two of the five reach a lead, and
-``u_store0`` comes 33.9 ps after the mean at SS (run record "Clock
-distribution of both levels for release 1.2", section 8).
+The top's tree drives six tile ``clk`` pins, those of rows 0 and 1 in columns
+1 to 3, with more than the specification's 40 ps of slew (43.6 to 98.3 ps at
+SS). Their tiles' mean insertion is 222.0 to 232.3 ps at SS, against 215.1
+to 218.5 ps for the other six. No check holds this slew.
+
+The SRAM clock pins are meant to lead the top registers' mean by 50 ps, the
+hold constraint of the SRAMs' view. Their lead in the candidate is listed in
+the following table in ps, where a negative lead is a pin that comes after
+the mean. Paths at the SRAMs rest on their typical-only views and are
+estimates.
+
+==============  ======  ======
+SRAM            SS      FF
+==============  ======  ======
+``u_linebuf0``  6.1     -1.1
+``u_linebuf1``  65.6    40.3
+``u_store0``    74.6    51.5
+``u_store1``    4.7     4.2
+``u_store2``    69.9    58.4
+==============  ======  ======
 
 The port budgets count from the clock edge at a reference register, the
 register nearest the mean register arrival of its clock, so the chip
 balances its registers that face the block to the top registers' mean
 arrival. That arrival differs by corner. Each hand-off SDC names its
 reference register and gives the mean arrival at its own corner (section
-5.2). In release 1.1 it was 580.3 ps after the ``clk`` pin at SS and
-370.0 ps at FF, and release 1.1 holds a skew of 95.7 ps at SS and 89.5 ps
-at FF over all its ``clk`` registers, within the specification's 100 ps; in
-the release 1.2 candidate it is 535.9 and 348.2 ps, with a skew of 89.0
-and 77.1 ps.
-The clock trees of chip and block scale differently between SS, where setup
-is closed, and FF, where the hold budgets are 0 ps, and the offset must be
+5.2). In the candidate the mean is 540.1 ps after the ``clk`` pin at SS and
+347.5 ps at FF, and the skew over all ``clk`` registers of both levels is
+73.3 ps at SS and 60.8 ps at FF, within the specification's 100 ps. The
+clock trees of chip and block scale differently between SS, where setup is
+closed, and FF, where the hold budgets are 0 ps, and the offset must be
 checked at both. The clock insertion of the top's timing views is written
 from the same database (section 9).
 
@@ -298,9 +289,9 @@ from the same database (section 9).
 status cross by toggle handshakes with held data. The SDC bounds each
 crossing path to 1111 ps without clock latency and sets no hold check on it,
 so the chip needs no phase relation between the clocks. The 132 ``ring_clk``
-registers arrive 152.8 to 169.5 ps after the pin at SS (mean 158.5) and 90.1
-to 99.3 ps at FF (mean 93.3), in the flat timing of the second closure
-build (152.8 to 169.5 ps and 90.0 to 99.3 ps in the clean build).
+registers arrive 152.9 to 168.3 ps after the pin at SS (mean 158.6) and 90.3
+to 98.6 ps at FF (mean 93.6), in the flat timing of the release 1.3
+candidate (tile build 3, top attempt 10).
 
 5 Port timing
 =============
@@ -314,33 +305,34 @@ to the pin, and an output budget from the pin to the capture in the chip.
 
 The budgets of mode ``func``, from section 8.3 of the specification and the
 functional SDC, are listed in the following table in ps, with the worst slack
-of each interface in the top's own timing of release 1.1 (second closure
-build, the functional SDC with its derates, extracted wires, the tiles'
-views, the "own" step of ``make check-model-compare``): setup at SS and hold
-at FF.
+of each interface in the top's own timing of the release 1.3 candidate (tile
+build 3, top attempt 10). The slacks are those of the "own" step of ``make
+check-model-compare`` (the functional SDC with its derates, extracted wires
+and the tiles' views), setup at SS and hold at FF.
 
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
 Ports               Clock     In max  In min  Out max  Out min  In setup  In hold  Out setup  Out hold
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
-activation          clk       445     0       445      0        +333.4    +31.5    +377.7     +81.9
-gradient            clk       500     0       500      0        +81.2     +37.9    +143.5     +185.1
-readout             clk       555     0       555      0        +55.1     +27.5    +214.9     +66.2
-scan, all chains    clk,      555     0       555      0        +191.8    +21.3    +150.7     +61.8
+activation          clk       445     0       445      0        +329.5    +18.2    +352.2     +96.4
+gradient            clk       500     0       500      0        +170.5    +12.5    +165.4     +173.0
+readout             clk       555     0       555      0        +65.7     +14.3    +206.1     +60.4
+scan, all chains    clk,      555     0       555      0        +171.1    +13.9    +111.6     +44.9
                     ring_clk
-ring, ``ring_id``   ring_clk  4000    0       4000     0        +5,278.6  +13.6    +5,755.2   +57.2
+ring, ``ring_id``   ring_clk  4000    0       4000     0        +5,307.4  +12.9    +5,751.0   +57.8
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
 
-In the clean build the worst scan input was the first link of chain 13,
-which crossed the tile array (+11.2 ps here, -20.0 ps in flat timing). The
-stitch of the closure builds runs both ends of that chain along the south
-edge, and flat timing of both levels passes.
+The scan inputs have less hold slack at SS than at FF. Their +5.1 ps at SS,
+from ``scan_in[0]`` to ``scan_in_stage[0]_reg/SI``, is the worst hold of the
+top's whole run. Flat timing of both levels (``make check-flat``) reads its
+worst hold at FF, +4.4 ps, on a gradient input (``grad_tdata[46]``).
 
 In mode ``shift`` all ports have 4000 ps and 0 ps. ``rst_n`` and
 ``ring_rst_n`` are bounded to 1000 ps from the pin to their first
-synchronizer stages, with no hold check (+868.7 ps of slack at SS in release
-1.1). ``scan_en`` is a constant in both modes and is not timed. All inputs
-are driven by ``BUFx4_ASAP7_75t_R`` and all outputs carry 10 fF. A weaker
-driver or a heavier load in the chip lies outside what was timed.
+synchronizer stages, with no hold check (+869.6 ps and +884.4 ps of slack
+at SS in the candidate). ``scan_en`` is a constant in both modes and is not
+timed. All inputs are driven by ``BUFx4_ASAP7_75t_R`` and all outputs carry
+10 fF. A weaker driver or a heavier load in the chip lies outside what was
+timed.
 
 5.2 Hand-off constraints
 ------------------------
@@ -387,21 +379,34 @@ holds every interface's worst setup and hold slack within 1 ps of the
 project SDC's, and it fails a file that sources another file, leaves a clock
 ideal or draws a timer warning. The slacks are written to
 ``build/checks/handoff_sdc.txt``, and ``SDC_DIR`` names another hand-off
-folder to check. The check is newer than release 1.1, and no run record
-gives its figures yet.
+folder to check. In the release 1.3 candidate (tile build 3, top attempt 10)
+all twelve files pass, and at every interface the hand-off SDC reads the
+same setup and hold slack as the project SDC to within 0.01 ps. The mean
+register arrivals that the files of mode ``func`` carry are listed in the
+following table in ps. The files of mode ``shift`` carry arrivals measured in
+that mode.
+
+=====  ============  ======  ======  ======
+Level  Clock         SS      TT      FF
+=====  ============  ======  ======  ======
+top    ``clk``       540.09  418.37  347.46
+top    ``ring_clk``  158.62  117.05  93.57
+tile   ``clk``       253.00  180.73  139.74
+=====  ============  ======  ======  ======
 
 5.3 Tile hops
 -------------
 
 The tile's hop ports carry the budgets of section 8.1 of the design
 specification. They rest on a neighbour skew of 80 ps at SS and TT and
-70 ps at FF: the worst hop pair of the best top tree (69.2 ps at SS and
-57.8 ps at FF) and 10 ps for drift between rebuilds. The inputs are
+70 ps at FF, the worst hop pair of release 1.2's top attempt 1 (69.2 ps at
+SS and 57.8 ps at FF) with 10 ps for drift between rebuilds, rounded up to a
+multiple of 10 ps. The inputs are
 ``act_w_*``, ``grad_n_*``, ``sum_w_*``, ``rst_n`` and ``scan_in*``, and the
 outputs ``act_e_*``, ``grad_s_*``, ``sum_e_*`` and ``scan_out*``. Their
 budgets are listed in the following table in ps, against the mean clock
 arrival at the tile's registers. Only the input ``-min`` depends on the
-corner; the hand-off SDCs of each corner carry its figure.
+corner, and the hand-off SDCs of each corner carry its figure.
 
 ======  ======  ================  =======  =======
 Mode    In max  In min (SS / FF)  Out max  Out min
@@ -410,15 +415,19 @@ func    676     -60 / -50         676      -20
 shift   4000    -60 / -50         4000     -20
 ======  ======  ================  =======  =======
 
-Release 1.1's tile was closed with 90 ps at SS and TT and 70 ps at FF. Its
-input ``-min`` is therefore -70 ps at SS and TT and -50 ps at FF.
+Release 1.1's tile was closed with 90 ps at SS and TT and 70 ps at FF, so
+the hand-off SDCs of release 1.1 carry an input ``-min`` of -70 ps at SS and
+TT and -50 ps at FF.
 
 ``make check-skew`` holds every hop pair to the neighbour skew of its
 corner, at SS and FF. The pairs are the top's edge registers against the
 tile registers that they face, and each tile register behind a hop output
-against the registers that it feeds in the neighbouring tile. The plan's
-30 ps is not held: the pairs beyond it are counted beside the check's
-verdict.
+against the registers that it feeds in the neighbouring tile. In the release
+1.3 candidate (tile build 3, top attempt 10) the 403 edge pairs reach
+42.7 ps at SS and 25.0 ps at FF, and the 911 tile-to-tile pairs 27.9 ps and
+29.2 ps, so no pair exceeds the neighbour skew. The plan's 30 ps is missed
+at SS, where 35 edge pairs exceed it. The check counts these pairs beside
+its verdict.
 
 6 Resets
 ========
@@ -477,8 +486,9 @@ master are the following.
 ======
 
 All flip-flops are scan flip-flops. Mode ``shift`` holds ``scan_en`` at 1
-with both clocks at 100 MHz. The chains are listed below
-(``build/wge_top/scan_chains.txt`` and ``build/wge_tile/scan_chains.txt``).
+with both clocks at 100 MHz. The chains of the release 1.3 candidate (tile
+build 3, top attempt 10) are listed below (``build/wge_top/scan_chains.txt``
+and ``build/wge_tile/scan_chains.txt``).
 
 ===========  ========  ======================================================  ======
 Chains       Clock     Contents                                                Length
@@ -493,8 +503,10 @@ tile 0 to 3  clk       registers of one tile, west edge to east edge           8
 ``scan_in[k]`` feeds position 0. Each flop passes ``QN`` to the next, so a
 chain inverts at each link except at the stage flops, whose output passes an
 inverter. A full load of chains 0 to 11 takes 3,486 shift cycles, 34.86 us at
-100 MHz. ``make check-scan-tile`` and ``make check-scan-top`` shift through
-every chain and pass in the third closure build.
+100 MHz. The top's chains 12 to 15 are ordered by clock leaf once the tree is
+built, and each keeps its registers and its ends. ``make check-scan-tile``
+and ``make check-scan-top`` shift through every chain and pass in the
+candidate.
 
 ``scan_en`` enters at the south edge. A buffer at the south margin beside
 the port drives two spines, one up the feed channel and one up the east
@@ -504,57 +516,63 @@ array. ``scan_en`` is a constant in both modes, so its change between shift
 and functional operation is not timed.
 
 The clock gates are ICG cells of the kit with the test enable on ``scan_en``,
-so all gates are open in shift. The top has 74, its 32 gate copies among
-them, and each tile 29. The
-chains hold the reset synchronizers and the crossing toggles, so functional
-operation after scan starts with a reset of both domains. No capture mode is
-defined.
+so all gates are open in shift. The candidate's top has 74, its 32 gate
+copies among them, and each tile 29. The chains hold the reset synchronizers
+and the crossing toggles, so functional operation after scan starts with a
+reset of both domains. No capture mode is defined.
 
 The chip enable and write enable of each of the five SRAMs are driven
-straight by one flop of chain 12 or 14, without ``scan_en`` in their cone
-(``scripts/sram_enables.tcl``, run by hand on the third closure build's
-routed top). In shift they follow the scan data, so the SRAMs are read and
-written at random addresses while the chains load. After scan the store and the line buffers are therefore undefined, as
-after power-up, and the first pass of each input channel must be an overwrite
-pass (interface specification, section 3.1).
+straight by one flop of chain 12 or 14, without ``scan_en`` in their cone.
+That cone was listed by ``scripts/sram_enables.tcl``, run by hand on the
+routed top of release 1.1 (third closure build), and was not listed again on
+the candidate. The candidate's chain list still puts the enable flops of the
+line buffers in chain 12 and those of the store in chain 14. In shift the
+enables follow the scan data, so the SRAMs are read and written at random
+addresses while the chains load. After scan the store and the line buffers
+are therefore undefined, as after power-up, and the first pass of each input
+channel must be an overwrite pass (interface specification, section 3.1).
 
 8 Power
 =======
 
 Power is measured at TT on the bench run ``workload`` (four 56 by 56 passes
 and a readout, 14.6 us) in mode ``func``. The SRAMs have typical-only views,
-so each figure that includes them is an estimate.
+so each figure that includes them is an estimate. The figures of the release
+1.3 candidate (tile build 3, top attempt 10) are listed in the following
+table. Clock cells and hold buffers are counted by instance name in the top's
+power report.
 
-====================================  ==========  ====================================
-Figure                                Power (mW)  Run
-====================================  ==========  ====================================
-one tile                              12.64       tile run
-standard cells of the top             13.45       third closure build, whole run
-five SRAMs, Liberty (estimate)        12.77       third closure build, whole run
-top with its tiles                    192.9       third closure build, whole run
-====================================  ==========  ====================================
+=======================================  ==========  ====================
+Figure                                   Power (mW)  Run
+=======================================  ==========  ====================
+one tile                                 11.59       tile whole run
+standard cells of the top                12.86       top whole run
+of these, clock cells (1,550)            5.42        top whole run
+of these, hold buffers (2,067)           0.39        top whole run
+five SRAMs, Liberty (estimate)           12.77       top whole run
+top with its tiles (estimate)            179.7       top whole run
+=======================================  ==========  ====================
 
 At SS and FF the sign-off command's power check, run alone on the same
-databases and workload (``make power-corners``, record "Power and static IR
-drop at SS and FF"), reads the following, with each tile counted at its own
-power at that corner. The SRAMs' views are typical only, so their share is
-the same at every corner and the top's figures are estimates.
+databases and workload (the power corners), reads the figures of the
+following table, with each tile counted at its own power at that corner.
+The SRAMs' views are typical only, so their share is the same at every
+corner and the top's figures are estimates.
 
 ====================================  ==========  ==========  ==========
 Figure (mW)                           SS          TT          FF
 ====================================  ==========  ==========  ==========
-one tile                              9.995       12.64       16.53
-standard cells of the top             10.81       13.45       17.62
-top with its tiles (estimate)         158.5       192.9       243.8
+one tile                              9.21        11.59       15.19
+standard cells of the top             10.34       12.86       16.86
+top with its tiles (estimate)         148.7       179.7       226.9
 ====================================  ==========  ==========  ==========
 
 In the top's analysis each tile draws the tile run's power at its pins, and
 each SRAM its Liberty power plus 3.0 mW. The tile figure comes from one
-instance (``u_tile_r0_c0``) in the workload
-of the top. Power in mode ``shift`` with all clock gates open, dynamic drop
-and current density were not run; the kit's technology LEF gives no current
-density limit (no ``DCCURRENTDENSITY``) to check the command's segment
-currents against.
+instance (``u_tile_r0_c0``) in the workload of the top. Power in mode
+``shift`` with all clock gates open, dynamic drop and current density were
+not run. The kit's technology LEF gives no current density limit (no
+``DCCURRENTDENSITY``) to check the command's segment currents against.
 
 9 Timing views and their limits
 ===============================
@@ -564,31 +582,34 @@ currents against.
 for SS, FF and TT. Read the late view for max analysis and the early view for
 min analysis (OpenSTA: ``read_liberty -max`` and ``read_liberty -min``), and
 set a cell derate of 1.0 on ``wge_top`` (``set_timing_derate -early 1.0
--cell_delay`` and ``-late 1.0`` on both views' cells): the arcs carry the
-block's own derates of 5% on cells and nets, which are those of the block's
-functional SDC. Record "Top timing views: late and early, with the block's
-derates" gives the method and its figures. The measured figures below are
-those of release 1.1's views.
+-cell_delay`` and ``-late 1.0`` on both views' cells), because the arcs carry
+the block's own derates of 5% on cells and nets, which are those of the
+block's functional SDC. Record "Top timing views: late and early, with the
+block's derates" gives the method and release 1.1's figures. The measured
+figures below are those of the views of the release 1.3 candidate (tile
+build 3, top attempt 10), except the clock slew, which is marked.
 
 * The views carry mode ``func`` only (``scan_en`` at 0), with no shift
   arcs. The tile's views carry the scan arcs as well, because the top's
   shift mode needs them.
 * Each view is written in a session with one corner loaded, from the
   functional SDC without its port delays and ``set_load``.
-  ``write_timing_model`` gives the structure: ports, arcs, load axes and
-  output slews. Every delay and check value is then written again from the
-  top's own timing: the late view's clock-to-output from the latest arrival
-  and the early view's from the earliest, each with the derates; the setup
-  and hold checks at the inputs with the derates, in both views. Before it
-  writes, the script measures the same values as the tool does, without
-  derates, and stops unless every arc agrees with the tool's within
-  0.05 ps (0.000 ps at all three corners).
+  ``write_timing_model`` gives the structure (ports, arcs, load axes and
+  output slews). Every delay and check value is then written again from the
+  top's own timing. The late view's clock-to-output comes from the latest
+  arrival and the early view's from the earliest, each with the derates, and
+  the setup and hold checks at the inputs carry the derates in both views.
+  Before it writes, the script measures the same values as the tool does,
+  without derates, and stops unless every arc agrees with the tool's within
+  0.05 ps. In the candidate all 1,112 checks and 258 clock-to-output arcs
+  agree within 0.000 ps at all three corners.
 * Clock pins: the arcs count from the view's pin, at the clock slew that
-  ``BUFx4_ASAP7_75t_R`` gives there (19.7 ps at SS), since the block was
-  closed with that driving cell. The timer puts that cell's delay on the
-  port's wires; the delay that it shows into the view's pin is taken out of
-  the arcs, because the chip counts its own driver. A much slower clock at
-  the pin lies outside what the views describe.
+  ``BUFx4_ASAP7_75t_R`` gives there (19.7 ps at SS in release 1.1's views,
+  third closure build, not measured again), since the block was closed with
+  that driving cell. The timer puts that cell's delay on the port's wires,
+  and the delay that it shows into the view's pin is taken out of the arcs,
+  because the chip counts its own driver. A much slower clock at the pin
+  lies outside what the views describe.
 * Resets: ``rst_n`` and ``ring_rst_n`` carry a setup arc against their
   clocks that holds the data delay and the setup time of the first
   synchronizer stage without the clock's latency, so that a bound of
@@ -596,60 +617,76 @@ those of release 1.1's views.
   own slack. The SDC sets no hold check on them.
 * Clock insertion: the clock tree path arcs take the latencies of the top's
   own extracted timing, without derates, from the pin. At SS the ``clk``
-  arcs give 505.3 ps (minimum) to 631.7 ps (maximum) at rise, over 5,687
-  sinks (the 5,670 registers and 17 macro clock pins), at FF 302.7 to
-  405.5 ps and at TT 382.3 to 482.0 ps; ``ring_clk`` 143.4 to 168.7 ps at
-  SS. ``make check-view-insertion`` finds every view within 2 ps of the
-  arrivals that it reads from the database, at both levels and at SS, FF
-  and TT. These arrivals are each level's own: in the flat timing the
-  tiles' registers arrive later (section 4.1).
-* No arc of the top's views meets an SRAM: no path runs from an input port
+  arcs give 452.6 ps (minimum) to 577.3 ps (maximum) at rise, over 5,687
+  sinks (the 5,670 registers and 17 macro clock pins), at FF 282.6 to
+  379.9 ps and at TT 347.9 to 447.3 ps. The ``ring_clk`` arcs give 143.5 to
+  167.5 ps at SS. ``make check-view-insertion`` finds every view within
+  2 ps of the arrivals that it reads from the database, at both levels and
+  at SS, FF and TT (0.0 ps in the candidate). These arrivals are each
+  level's own, and the flat timing of section 4.1 gives others.
+* No arc of the top's views meets an SRAM. No path runs from an input port
   to an SRAM input, or from an SRAM clock to an output port, so the SDC's
   10% derate of the SRAMs has no arc to reach.
 * ``make check-model-compare`` times the views in a wrapper, with the
   functional SDC's budgets moved by the reference register's arrival, and
   sets each interface's worst setup and hold slack beside the top's own
-  timing at SS and FF: every interface agrees within 0.6 ps (tolerance
-  5 ps). The outputs' 0.6 ps is the output net, which the top's own timing
-  loads with its wire beside the SDC's 10 fF.
+  timing at SS and FF. In the candidate every interface agrees within
+  0.6 ps (tolerance 5 ps). The outputs' 0.6 ps is the output net, which the
+  top's own timing loads with its wire beside the SDC's 10 fF.
 * Output slews are ``write_timing_model``'s, without derates. The TT views
   are not compared at their interfaces.
 * The tile's views, which the top's flow and sign-off read and which the
   hand-off carries beside the tile's layout, are still
-  ``write_timing_model``'s: one clock-to-output table for early and late,
-  written from the late arrival, and check arcs without derates. Their
-  interfaces were not compared with the tile's own timing; their clock
+  ``write_timing_model``'s, with one clock-to-output table for early and
+  late, written from the late arrival, and check arcs without derates. Their
+  interfaces were not compared with the tile's own timing, and their clock
   insertion passes ``make check-view-insertion``. Inside the top, the hop
   between tile and top is judged by flat timing of both netlists at SS and
-  FF (section 1.2), which does not read these views.
+  FF (section 5.3), which does not read these views.
 
 10 Open items
 =============
 
-The tile's and the top's whole runs give ``SIGNOFF PASS`` with ``--release``
-in release 1.1 (third closure build, section 1.2), and every project check
-of that commit passes. The release 1.2 candidate signs off and passes every
-project check too (run record "Clock distribution of both levels for
-release 1.2", section 8); its misses against the clock targets of release
-1.2 are listed in the README and in Tuna-WGE release notes, section 5. Its
-worst hold, in the top and in flat timing at FF, is +2.9 ps at the
-``ce_in`` input of ``u_linebuf0``. ``signoff/pending`` is empty. The items
-below are the project's own limits, beside those of the views in section 9.
-The edge pairs of the release 1.2 candidate reach 58.5 ps at SS and 49.4 ps
-at FF, within its neighbour skew of 80 and 70 ps (section 5.3), not within
-the plan's 30 ps.
+The whole runs of release 1.3 give ``SIGNOFF PASS`` with ``--release``, 28
+checks for the tile and 30 for the top, and every project check passes
+(record "Release 1.3 build: make signoff"). ``signoff/pending`` is empty.
+The release's clock figures are set against the clock targets of the job
+that redesigned both trees (Tuna-WGE release notes, section 5) in the
+following table.
+
+====================================  ====================  ==============================  ======
+Target                                Limit                 Release 1.3                     Result
+====================================  ====================  ==============================  ======
+top registers with the tile means,    40 ps                 54.0 / 55.8 ps (the top's       missed
+SS / FF                                                     registers alone 42.5 / 55.8)
+hop pairs at SS                       the plan's 30 ps      edge pairs 42.7 ps (35 of 403   missed
+                                                            beyond), tile-to-tile 27.9 ps
+hold buffers of the tile              700                   808                             missed
+flat hold at FF                       +10 ps                +4.4 ps                         missed
+clock cells of the top at TT          4.0 mW                1,550 cells, 5.42 mW            missed
+skew over both levels, SS / FF        80 ps                 73.3 / 60.8 ps                  met
+tile mean less top mean, SS / FF      within 10 ps          +9.9 / -9.2 ps                  met
+hold buffers of the top               3,000                 2,067                           met
+====================================  ====================  ==============================  ======
+
+The items below are the project's own limits, beside those of the views in
+section 9.
 
 ==================  ======================================================================
 Item                State
 ==================  ======================================================================
 tile views          ``write_timing_model``'s form, read by the top's flow and sign-off
-                    (section 9); flat timing covers the hop
+                    (section 9), and flat timing covers the hop
+tile ``clk`` slew   six tile ``clk`` pins take 43.6 to 98.3 ps of slew at SS, beyond the
+                    specification's 40 ps, and no check holds it (section 4.1)
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW (estimate), and its
                     typical view is read at SS and FF too
 scan capture        no capture mode, and ``scan_en`` is not timed
 not run             shift power, dynamic drop, current density
 ==================  ======================================================================
 
-The flow's own grid analysis of the clean build, with the timer's default
-activity at SS, reads a worst drop of 3.26% on VDD at one point (0.12% on
-average); sign-off judges the workload power at TT only (section 3).
+The flow's own grid analysis of the release's top, with the timer's
+default activity, reads a worst drop on VDD of 3.86% at SS and 4.03% at FF
+at one point (0.12% on average at both corners). Sign-off judges the
+workload power, at TT in the whole run and at SS and FF in the power corners
+(section 3).

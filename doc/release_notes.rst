@@ -34,9 +34,15 @@ Release  Commit   Build                                       Verdict
                                                               and every project check passes;
                                                               clock targets missed as listed
                                                               in section 5.
+1.3      6d07cc8  release 1.3 build: ``make -j3 signoff`` in  Signed off. ``SIGNOFF PASS`` at
+                  a clean clone of commit 6d07cc8             both levels with ``--release``,
+                                                              and every project check passes;
+                                                              clock targets missed as listed
+                                                              in section 6.
 =======  =======  ==========================================  ==================================
 
-Release 1.2 is the current release. Release 1.1 still builds at its commit.
+Release 1.3 is the current release. Releases 1.2 and 1.1 still build at
+their commits.
 
 2 Release 1.1
 =============
@@ -300,8 +306,11 @@ against +10, at an SRAM input). The runs, the figures against every target
 and their causes are in the run record "Clock distribution of both levels
 for release 1.2", sections 5 to 8.
 
-6 After release 1.2: the release 1.3 candidate
-==============================================
+6 Release 1.3
+=============
+
+6.1 Flow changes
+----------------
 
 The flow was changed after release 1.2 from readings of its routed top (run
 record "Clock distribution of both levels for release 1.2", sections 9 to
@@ -322,8 +331,37 @@ ps, and of its 5,666 hold buffers 2,166 served scan inputs, 1,730 the 192
   then with BUFx2 to the margin, at both levels; the top repairs no hold on
   global routes.
 
-The head builds the resulting candidate (tile build 3, top attempt 10). It
-has not been built in a clean clone, so it is not a release; a clean build
-started at commit 3e9d544 was stopped to leave the machine to the
-candidate's runs. The candidate's figures against the targets are given in
-the README and in the run record, section 12.
+6.2 Build and figures
+---------------------
+
+The head of these changes, commit 6d07cc8, built the release 1.3 candidate
+(tile build 3 and top attempt 10, run record section 12), and ``make -j3
+signoff`` in a clean clone of that commit reproduced its databases byte
+for byte and gave ``SIGNOFF PASS`` at both levels with ``--release`` and
+every project check (record "Release 1.3 build: make signoff"). The main
+figures are listed in the following table against release 1.2's.
+
+======================================  ================  ================  =========
+Figure                                  Release 1.2       Release 1.3       Target
+======================================  ================  ================  =========
+Top setup SS / hold (whole run)         +14.3 / +2.9 ps   +32.9 / +5.1 ps   +10 ps
+Flat setup SS / hold FF                 +26.3 / +2.9 ps   +32.9 / +4.4 ps   +10 ps
+Skew across both levels, SS / FF        89.0 / 77.1 ps    73.3 / 60.8 ps    80 ps
+Top registers with the tile means,      70.7 / 77.1 ps    54.0 / 55.8 ps    40 ps
+SS / FF
+Tile mean less top mean, SS / FF        -11.6 / -23.1 ps  +9.9 / -9.2 ps    10 ps
+Edge pairs, SS / FF                     58.5 / 49.4 ps    42.7 / 25.0 ps    30 ps
+Tile-to-tile pairs, SS / FF             57.2 / 28.5 ps    27.9 / 29.2 ps    30 ps
+Top hold buffers                        5,666             2,067             3,000
+Tile hold buffers                       1,346             808               700
+Top clock cells (``clk*``), TT          1,504, 5.25 mW    1,550, 5.42 mW    4.0 mW
+Tile power, TT                          11.71 mW          11.59 mW          12.0 mW
+Top with its tiles, TT (estimate)       181.5 mW          179.7 mW          184 mW
+======================================  ================  ================  =========
+
+Met in release 1.3 and missed in release 1.2: skew across both levels, the
+tile registers' mean against the top's, and the top's hold buffers. Still
+missed: the top registers' spread, the edge pairs at SS against the plan's
+30 ps, the tile's hold buffers, flat hold at FF and the top's clock cells.
+Six tile ``clk`` pins also see more slew than the specification's 40 ps
+(section 8.2), which no check held in either release.

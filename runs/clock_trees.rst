@@ -627,4 +627,15 @@ are within it), the tile's hold buffers (808), the top's clock cells
 
 Not run on the candidate: a build in a clean clone (one was started at
 commit 3e9d544 and stopped to leave the cores to the candidate's runs),
-power and IR drop at SS and FF, and CI on the head.
+power and IR drop at SS and FF, and CI on the head. The first two were run
+afterwards: the clean build of commit 6d07cc8 reproduced the candidate as
+release 1.3, and the power corners ran on the candidate's databases (record
+"Release 1.3 build: make signoff", sections 2 and 5).
+
+The "Top registers" rows of this section and of section 10 give the spread
+of the top's registers alone, the ``top`` line of ``make check-skew``. The
+target counts the top's registers together with each tile's mean, the
+check's "top registers with the tile means" line, which reads 54.0 ps at SS
+and 55.8 ps at FF on attempt 10 and 54.6 / 54.3 ps on attempt 9. The two
+lines agree at FF, where no tile mean lies outside the top's registers, and
+agreed at both corners on release 1.2.

@@ -10,23 +10,22 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ![Routed top level](runs/wge_top_route.png)
 
-## Status: release 1.2 signed off; a 1.3 candidate at the head
+## Status: release 1.3 signed off
 
-Release 1.2 is commit a0ee4ab. It was built by `make -j3 signoff` in a
-clean clone of that commit with `build/` empty (record "Release 1.2 build:
+Release 1.3 is commit 6d07cc8. It was built by `make -j3 signoff` in a
+clean clone of that commit with `build/` empty (record "Release 1.3 build:
 make signoff"), which gave `SIGNOFF PASS` at both levels with `--release`,
-passed every project check and exited with status 0 (2 h 26 min). Release
-1.1 is commit 78b8b6e and still builds there.
+passed every project check and exited with status 0 (2 h 57 min). Its
+databases equal those of the candidate built before it (tile build 3 and
+top attempt 10, run record "Clock distribution of both levels for release
+1.2", section 12). Releases 1.2 (a0ee4ab) and 1.1 (78b8b6e) still build at
+their commits.
 
-The flow has changed since release 1.2 (commits 4a03a03 to 3e9d544): the
-top's clock groups are aligned on extracted wires in a stage of their own,
-the SRAM clocks take their lead from delay-chain nets, the scan chains are
-ordered by clock leaf, and hold is repaired with the kit's hold buffers
-first. The head therefore builds a release 1.3 candidate, not release 1.2.
-The candidate (tile build 3 and top attempt 10 in the run record "Clock
-distribution of both levels for release 1.2", sections 9 to 12) passed the
-tile's whole run, the top's whole run as given below, and every project
-check. It has not been built in a clean clone, so it is not a release.
+Release 1.3 keeps the RTL of release 1.2 and changes how both clock trees
+are aligned and how hold is repaired (Tuna-WGE release notes, section 6).
+It meets the skew, tile-mean and top hold-buffer targets that release 1.2
+missed. It misses five clock targets and the specification's slew limit
+at six tile clock pins, marked below.
 
 The RTL is frozen as of commit cbb824d. An RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. Each
@@ -35,39 +34,26 @@ Tuna-WGE release notes.
 
 ## Targets and results
 
-The targets are listed against the results of release 1.2 in the following
-table, from the release 1.2 build unless the run column names another. SRAM
+The targets are listed against the results of release 1.3 in the following
+table, from the release 1.3 build unless the run column names another. SRAM
 paths and power rest on the SRAMs' typical-only views and are estimates.
-`runs/signoff.csv` now holds the candidate's sign-off figures (tile build 3
-and top attempt 10), against which `make signoff` at the head compares.
-
-The candidate at the head (run record "Clock distribution of both levels
-for release 1.2", section 12) changes these rows: top setup / hold +32.9 /
-+5.1 ps, flat setup at SS +32.9 ps and flat hold at FF +4.4 ps (**miss**);
-skew across both levels 73.3 / 60.8 ps (met); top registers 42.5 / 55.8 ps
-(**miss**); tile mean less top mean +9.9 / -9.2 ps (met); edge pairs 42.7 /
-25.0 ps and tile-to-tile pairs 27.9 / 29.2 ps (**miss** of the 30 ps at SS,
-35 of 403 edge pairs); hold buffers tile 808 (**miss**), top 2,067 (met);
-top clock cells 1,550, 5.42 mW (**miss**); tile 11.59 mW, top with its tiles
-179.7 mW; port skew / clock slew 27.1 / 42.7 ps; tile whole run `SIGNOFF
-PASS` (27 checks), top `SIGNOFF PASS` (29 checks), both with `--record`,
-and every project check passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run |
 | Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` | top whole run |
-| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps; +10 ps for top and flat | tile +28.3 ps, top +14.3 ps, flat +26.3 ps (flat at FF +274.4 ps) | whole runs, `make check-flat` |
-| Hold at every corner | slack >= 0; flat at FF +10 ps | tile +10.5 ps, top +2.9 ps, flat +2.9 ps at FF and +36.4 ps at SS (**miss** of the +10 ps: an SRAM input, `u_linebuf0`) | same |
-| Clock skew across tiles and top | 100 ps; release 1.2 target 80 ps | 89.0 ps at SS (**miss**), 77.1 ps at FF | `make check-skew` |
-| Tile tree: one tile's spread at SS, mean insertion at SS, tree cells at TT | 40 ps, 230 ps, 2.0 mW | 34.2 ps (worst tile, flat), 214.4 ps, 386 cells 1.77 mW | `make check-skew`, tile views, tile power report |
-| Top registers with each tile's mean, spread | 40 ps at SS and FF | 70.7 ps at SS, 77.1 ps at FF (**miss**) | `make check-skew` |
-| Tile registers' mean less the top's | within 10 ps at SS and FF | -11.6 ps at SS, -23.1 ps at FF (**miss**) | `make check-skew` |
-| Hop pairs (edge and tile-to-tile) | the neighbour skew of the hop budgets, 80 ps at SS and 70 ps at FF (specification, section 8.1); plan 30 ps | edge 58.5 / 49.4 ps, tile-to-tile 57.2 / 28.5 ps at SS / FF (**miss** of the 30 ps: 333 of 1,314 pairs at SS) | `make check-skew` |
-| Hold buffers | tile 700, top 3,000 | tile 1,346, top 5,666 (**miss**) | power reports (instance names) |
-| Clock cells of the top at TT | 4.0 mW | 1,504 cells, 5.25 mW, 247 of them balancing delay cells (**miss**) | top power report |
-| Power at TT, workload | tile 12.0 mW; top with its tiles 184 mW | tile 11.71 mW; top with its tiles 181.5 mW (estimate) | whole runs |
-| Power and static IR drop at SS and FF | IR drop: top 2%, tile 1% (shares of the 3%) | power: tile 9.31 / 15.34 mW, top with its tiles 150.1 / 229.2 mW (estimates); top drop 1.55% / 1.57% on VDD, tile 0.31% / 0.33% | `make power-corners` on the candidate's databases (record "Clock distribution of both levels for release 1.2", section 8) |
+| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps; +10 ps for top and flat | tile +23.8 ps, top +32.9 ps, flat +32.9 ps (flat at FF +270.4 ps) | whole runs, `make check-flat` |
+| Hold at every corner | slack >= 0; flat at FF +10 ps | tile +11.0 ps, top +5.1 ps (at SS, `scan_in[0]`), flat +4.4 ps at FF (**miss**, a `grad_tdata` input register) and +14.0 ps at SS | same |
+| Clock skew across tiles and top | 100 ps; target 80 ps | 73.3 ps at SS, 60.8 ps at FF | `make check-skew` |
+| Tile tree: one tile's spread at SS, mean insertion at SS, tree cells at TT | 40 ps, 230 ps, 2.0 mW | 32.7 ps (worst tile, flat), 214.0 ps, 377 cells 1.71 mW | `make check-skew`, tile views, tile power report |
+| Top registers with each tile's mean, spread | 40 ps at SS and FF | 54.0 ps at SS, 55.8 ps at FF (**miss**; the top's registers alone 42.5 / 55.8 ps) | `make check-skew` |
+| Tile registers' mean less the top's | within 10 ps at SS and FF | +9.9 ps at SS, -9.2 ps at FF | `make check-skew` |
+| Hop pairs (edge and tile-to-tile) | the neighbour skew of the hop budgets, 80 ps at SS and 70 ps at FF (specification, section 8.1); plan 30 ps | edge 42.7 / 25.0 ps, tile-to-tile 27.9 / 29.2 ps at SS / FF (**miss** of the 30 ps: 35 of 403 edge pairs at SS) | `make check-skew` |
+| Slew at the tile `clk` pins | 40 ps (specification, section 8.2) | 18.7 to 98.3 ps at SS, six pins beyond 40 ps (**miss**) | `make check-skew` (table only, no verdict) |
+| Hold buffers | tile 700, top 3,000 | tile 808 (**miss**), top 2,067 | power reports (instance names) |
+| Clock cells of the top at TT | 4.0 mW | 1,550 cells, 5.42 mW, 286 of them balancing delay cells (**miss**) | top power report |
+| Power at TT, workload | tile 12.0 mW; top with its tiles 184 mW | tile 11.59 mW; top with its tiles 179.7 mW (estimate) | whole runs |
+| Power and static IR drop at SS and FF | IR drop: top 2%, tile 1% (shares of the 3%) | power: tile 9.21 / 15.19 mW, top with its tiles 148.7 / 226.9 mW (estimates); top drop 1.55% / 1.65% on the worse rail, tile 0.29% / 0.31% | the command's power and IR checks at SS and FF on the candidate's databases (record "Release 1.3 build: make signoff", section 5) |
 | Scan shift through every chain, top | shift out after the chain length | pass: 16 chains, 3,558 shift cycles | `make check-scan-top` |
 | Scan shift through every chain, tile | shift out after the chain length | pass: 4 chains, 943 shift cycles | `make check-scan-tile` |
 | Timing views against their databases | clock insertion within 2 ps; interfaces within 5 ps | pass at both levels, three corners; every interface within 5 ps at SS and FF | `make check-view-insertion check-model-compare` |
@@ -76,9 +62,9 @@ and every project check passed.
 | Floorplan: channels, pin alignment, pin edges, straps | all | pass | `make top-check` |
 | Tile outline | at most 6,310 um2 | 73.008 x 86.4 um, 6,307.9 um2 | tile whole run (`goals`) |
 | Top outline | at most 141,000 um2 | 490.752 x 285.12 um, 139,923 um2 | top whole run (`goals`) |
-| Port skew / clock slew at the top | 55.6 ps / 60 ps | 46.5 ps / 38.4 ps | top whole run |
-| Tile size | 52,000 cells | 28,244 placed cells without fill (956 of them taps) | tile `6_final` |
-| Top size (own cells) | 30,000 | 18,872 at synthesis; 34,132 placed without fill; with the twelve tiles 373,060 placed, against the first estimate of 327,000 (specification, section 1) | top synthesis and `6_final` |
+| Port skew / clock slew at the top | 55.6 ps / 60 ps | 27.1 ps / 42.7 ps | top whole run |
+| Tile size | 52,000 cells | 27,707 placed cells without fill (956 of them taps) | tile `6_final` |
+| Top size (own cells) | 30,000 | 18,872 at synthesis; 30,549 placed without fill; with the twelve tiles 363,033 placed, against the first estimate of 327,000 (specification, section 1) | top synthesis and `6_final` |
 | Pass time, 56 x 56 | 3,291 cycles | 3,281 cycles | bench `+test=workload` |
 | Coverage | 90% lines and branches | pass | `signoff --only coverage` (in CI) |
 | Bench and mutants | all pass | pass (survivors and their tests in Tuna-WGE verification, sections 4 and 5) | whole runs, CI |
@@ -86,20 +72,20 @@ and every project check passed.
 
 ## Open work
 
-The misses marked above stay open. Release 1.2's causes are given in the
-run record "Clock distribution of both levels for release 1.2", sections 7
-and 9; the candidate at the head works on most of them (sections 10 to
-12). What remains:
+The misses marked above stay open, with their causes in the run record
+"Clock distribution of both levels for release 1.2" and the record "Release
+1.3 build: make signoff", section 6:
 
-- The candidate is not a release: it needs `make -j3 signoff` in a clean
-  clone of the head, whose whole runs then compare with its figures in
-  `runs/signoff.csv`. A clean build of commit 3e9d544 was started and
-  stopped for lack of time.
-- The north strip is wire-heavy and scales apart from the other regions
-  between SS and FF, so the top's registers still spread beyond 40 ps at FF.
+- The top's registers with each tile's mean spread 54.0 ps at SS. The north
+  strip is wire-heavy and scales apart from the other regions between SS
+  and FF, and the six inner tiles take their clock late (next item).
   Splitting the strip into bands with stops of their own was not tried.
-- The top's clock cells take more than 4.0 mW; no change aimed at them.
-- The hop pairs now lie within 43 ps at SS and 30 ps at FF, while the hop
+- Six tile `clk` pins are driven from the ends of their row channels, 63 to
+  140 um away, and see up to 98.3 ps of slew at SS against the 40 ps of the
+  specification, section 8.2; their tiles' mean insertion is 4 to 17 ps
+  longer. No check holds this slew.
+- The top's clock cells take 5.42 mW at TT against 4.0 mW.
+- The hop pairs lie within 43 ps at SS and 30 ps at FF, while the hop
   budgets still assume 80 / 70 ps (specification, section 8.1). A smaller
   figure, with the tile closed again against it, would cut the tile's hold
   buffers; it was not done. The figure is also taken by magnitude, though
@@ -111,9 +97,7 @@ and 9; the candidate at the head works on most of them (sections 10 to
   of both netlists judges the hop (Tuna-WGE integration, section 9).
 - Shift power, dynamic drop and current density were not run, and the kit's
   technology LEF gives no current density limit. SRAM power is an estimate
-  at every corner. The candidate's power and drop at SS and FF were not run.
-- The integration notes describe release 1.2, and their port slack, IR and
-  power sections still give release 1.1's figures.
+  at every corner.
 
 ## Use
 
@@ -130,7 +114,7 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 | `make tile` | tile to GDS, LEF and timing views |
 | `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the clock alignment and the repair round on the routed database, the Vt swap, fill and extraction |
 | `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
-| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 26 min from a clean clone at commit a0ee4ab, exit status 0; not yet run at the head) |
+| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 57 min from a clean clone at commit 6d07cc8, exit status 0) |
 | `make -j2 power-corners` | the command's power and IR checks alone at SS and FF on the routed databases, each tile counted at its own power at that corner |
 | `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-view-insertion check-model-compare check-abstract check-handoff-sdc` | the project's own checks |
 
