@@ -365,3 +365,25 @@ missed: the top registers' spread, the edge pairs at SS against the plan's
 30 ps, the tile's hold buffers, flat hold at FF and the top's clock cells.
 Six tile ``clk`` pins also see more slew than the specification's 40 ps
 (section 8.2), which no check held in either release.
+
+7 After release 1.3
+===================
+
+The head changes the top's clock leaves (run record "Clock distribution of
+both levels for release 1.2", section 13). The tree builder now clusters at
+most 16 registers within 40 um on a BUFx4 leaf and adds no dummy loads, in
+place of its own clustering by the buffer's maximum load, which had given
+9.4 registers a leaf on BUFx8 and BUFx12 and 469 dummy loads. The swap
+stage also reads its constraints after the SPEF, so that its hold figure
+counts the port budgets from the extracted clock arrival.
+
+Top attempt 11 built the change on release 1.3's placement and tile. Its
+top whole run with ``--record`` gave ``SIGNOFF PASS`` (29 checks), and the
+project checks passed. The top's clock cells fell from 1,550 cells and
+5.42 mW to 994 cells and 3.98 mW at TT, which meets the 4.0 mW target, and
+the top with its tiles from 179.7 to 178.2 mW (estimates). Hold rose to
++7.0 ps in the top and +6.6 ps in flat timing at FF, still short of the
++10 ps target there. The edge pairs at FF rose from 25.0 to 35.1 ps, two of
+them beyond the plan's 30 ps. Power at SS and FF is 147.4 and 224.8 mW
+with the tiles (estimates), with a drop of at most 1.62%. The candidate has
+not been built in a clean clone.

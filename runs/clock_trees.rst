@@ -639,3 +639,107 @@ check's "top registers with the tile means" line, which reads 54.0 ps at SS
 and 55.8 ps at FF on attempt 10 and 54.6 / 54.3 ps on attempt 9. The two
 lines agree at FF, where no tile mean lies outside the top's registers, and
 agreed at both corners on release 1.2.
+
+13 Attempt 11: leaves for the top's clock power
+-----------------------------------------------
+
+On release 1.3 (attempt 10) the top's clock cells took 5.42 mW at TT
+against 4.0 mW. The command's ``power/instances.tsv`` splits them as
+follows: 757 tree buffers (298 BUFx8 and 459 BUFx12) 3.81 mW, 286
+balancing delay cells 0.77 mW, 469 dummy loads (``clkload``) 0.47 mW, and
+the trunk, tile drivers, region and gate roots 0.37 mW. Internal power was
+3.12 mW of the 5.42. The tree builder clustered the registers by the leaf buffer's
+maximum load, 9.4 registers a leaf, and then padded light leaves with dummy
+loads that drive nothing. The dummy loads also kept the clock stage's leaf
+cutting (``eco.tcl``) off every leaf that drove one, which is how a
+register 95 um from its leaf came about on attempt 9 (section 10).
+
+Six settings of the builder were tried from release 1.3's placement, each
+through the clock stage and its ECO (``4_eco``), and judged on the clock
+cells' power at SS and the register arrivals by group, both on estimated
+wires (scratch scripts, not committed). The tile's tree already leaves the
+dummy loads out. The results are listed in the following table.
+
+=========================================  =======  ========  ============  ==============
+Setting                                    Tree     Clock     Top regs      Worst region,
+                                           buffers  cells SS  SS / FF (ps)  SS (ps)
+=========================================  =======  ========  ============  ==============
+release 1.3: by maximum load, dummy loads  757      4.93 mW   52.3 / 48.7   36.1 north
+no dummy loads                             777      4.38 mW   48.6 / 36.7   33.5 west 1
+16 registers within 40 um                  670      4.03 mW   60.3 / 38.7   24.1 north
+24 registers within 40 um                  606      3.72 mW   68.6 / 32.8   35.6 north
+16 within 40 um, BUFx4 leaves (chosen)     670      3.69 mW   55.6 / 31.5   30.3 west 1
+24 within 40 um, BUFx4 leaves              606      3.48 mW   66.2 / 34.1   42.8 north
+=========================================  =======  ========  ============  ==============
+
+The spread over all top registers at this stage holds the offsets between
+groups, which the alignment stage removes on the routed wires, while the
+spread within a region stays. Leaves of 16 registers on BUFx4 kept every
+region within 31 ps and took a quarter off the clock cells. Leaves of 24
+spread the north strip by 36 to 43 ps. At global route the chosen setting
+read region spreads close to release 1.3's (north 35.1 against 37.5 ps,
+west 1 35.5 against 47.9 ps, east 1 30.4 against 9.2 ps), and on the
+extracted wires of ``5_route`` at most 31.2 ps against 37.7 ps. A leaf with
+few registers and no dummy load arrives early, by up to 10 ps on estimated
+wires (``clknet_leaf_31_clk_root_east1``, four registers).
+
+Attempt 11 is release 1.3's flow with this setting and two fixes of stage
+reports. The swap
+stage (``vt_eco.tcl``) read its constraints before the SPEF, so the port
+budgets counted from the clock arrival of the placement estimate, and it
+reported -10.3 ps of hold on attempt 11 where the repair round had left
++7.0 ps. It now reads the SPEF first and reads +7.0 ps, and it swapped no
+cell either way. The final stage (``flow/lib/finish.tcl``) had the same
+order, so its ``6_final`` report read -2.5 ps at ``grad_tdata`` where a
+session that reads the SPEF first reads +7.0 ps. It now reads the constraints again
+after the SPEF. The stage writes its databases before it extracts, so the
+change reaches only its reports: run again in scratch folders on attempt
+11's swap stage and on release 1.3's routed tile, it wrote the same
+``6_final`` database, DEF and netlist byte for byte and the same SPEF but
+for its date line, and its report read +7.0 ps of hold at the top (was
+-2.5) and +24.2 ps of setup in the tile (was +20.2, sign-off +23.8).
+Sign-off and the project checks read the constraints after the parasitics
+and were not affected.
+
+The top was built again from release 1.3's placement in a folder of its
+own, with the tile of release 1.3. The command's whole run with
+``--record``: ``SIGNOFF PASS wge_top: 29 passed`` (``record`` not
+applicable under ``--record``, ``runs/wge_top_candidate14.txt``). The
+project checks passed, after a first run of four of them
+(``check-view-insertion``, ``check-model-compare``, ``check-abstract``,
+``check-handoff-sdc``) had read the top's views and hand-off SDCs of
+release 1.3, left in the copied folder because the checks were started
+without ``make handoff``; they were run again on the new views.
+
+======================================  ================  ================  =========
+Figure                                  Release 1.3       Attempt 11        Target
+======================================  ================  ================  =========
+Top setup SS / hold (whole run)         +32.9 / +5.1 ps   +32.1 / +7.0 ps   +10 ps
+Flat setup SS / hold FF                 +32.9 / +4.4 ps   +32.1 / +6.6 ps   +10 ps
+Flat hold SS                            +14.0 ps          +20.1 ps          .
+Skew across both levels, SS / FF        73.3 / 60.8 ps    73.5 / 61.8 ps    80 ps
+Top registers with the tile means,      54.0 / 55.8 ps    54.1 / 56.8 ps    40 ps
+SS / FF
+Top registers alone, SS / FF            42.5 / 55.8 ps    49.3 / 56.8 ps    .
+Tile mean less top mean, SS / FF        +9.9 / -9.2 ps    +8.9 / -9.6 ps    10 ps
+Edge pairs, SS / FF                     42.7 / 25.0 ps    42.7 / 35.1 ps    30 ps
+Edge pairs beyond 30 ps, SS / FF        35 / 0            47 / 2            0
+Tile-to-tile pairs, SS / FF             27.9 / 29.2 ps    20.4 / 23.0 ps    30 ps
+Top hold buffers                        2,067, 0.39 mW    1,978, 0.35 mW    3,000
+Top clock cells (``clk*``), TT          1,550, 5.42 mW    994, 3.98 mW      4.0 mW
+Balancing delay cells (``clkdelay``)    286, 0.77 mW      286, 0.77 mW      .
+Top with its tiles, TT (estimate)       179.7 mW          178.2 mW          184 mW
+Port skew / clock slew, top             27.1 / 42.7 ps    28.8 / 36.6 ps    55.6 / 60
+IR drop, top, TT                        1.53%             1.51%             2%
+======================================  ================  ================  =========
+
+The clock cells meet 4.0 mW, by 0.02 mW. Hold in the top and in flat
+timing gained 2 ps, the tile-to-tile pairs lie within 24 ps, and the clock
+slew fell by 6 ps. The edge pairs at FF rose to 35.1 ps, with two pairs
+beyond the plan's 30 ps at FF and 47 at SS, all within the hop budgets'
+80 / 70 ps. The command's power and IR checks alone at SS and FF (the
+commands of ``make power-corners``) passed on attempt 11: the top with its
+tiles takes 147.4 mW at SS and 224.8 mW at FF (estimates; release 1.3
+148.7 and 226.9 mW), and the top's drop on the worse rail is 1.55% at SS
+and 1.62% at FF. Attempt 11 is a candidate for a release after 1.3. It has
+not been built in a clean clone.

@@ -70,9 +70,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/6_final.spef
 
-# The kit has one set of rules, read once for each corner
+# The kit has one set of rules, read once for each corner. The port budgets
+# count from the mean clock arrival, which the constraints measure when they
+# are read, so they are read again on the extracted wires.
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+read_constraints
 
 report_stage 6_final
 report_clock_skew -setup > $build/reports/6_final.skew.txt

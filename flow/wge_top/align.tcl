@@ -19,9 +19,9 @@ snapshot_routed
 
 # A register whose clock pin lies more than far_pin um from its leaf buffer
 # joins the nearest leaf buffer of the same tree. The tree builder can leave
-# such a pin in a cluster, and the clock stage's leaf cutting (eco.tcl) skips
-# a leaf that also drives one of the builder's dummy loads: on top attempt
-# 9, clknet_leaf_28_clk_root_north4065 reached a register 95 um from its
+# such a pin in a cluster: on top attempt 9, whose leaves still drove dummy
+# loads that the clock stage's leaf cutting (eco.tcl) skipped,
+# clknet_leaf_28_clk_root_north4065 reached a register 95 um from its
 # buffer, whose clock pin the command read at 63.7 ps at TT against 60.
 set far_pin 40.0
 set dbu [$block getDbUnitsPerMicron]

@@ -359,8 +359,20 @@ foreach net $listed_nets {
     lappend listed_names [$net getName]
 }
 
+# Leaves of at most 16 registers within 40 um on a BUFx4, with no dummy
+# loads. On release 1.3's placement the builder's own clustering, by the
+# buffer's maximum load, gave 9.4 registers a leaf on BUFx8 and BUFx12 and
+# 469 dummy loads, and the clock cells took 4.93 mW at SS on estimated wires
+# after the clock stage. These settings gave 3.69 mW with no region spread
+# beyond 31 ps, and 24 registers a leaf spread the north strip by 36 to 43 ps.
+set leaf_size     16
+set leaf_diameter 40.0
+set leaf_buffer   BUFx4_ASAP7_75t_L
+
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-    -clk_nets [join $listed_names " "] -sink_clustering_enable
+    -clk_nets [join $listed_names " "] -sink_clustering_enable \
+    -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter \
+    -sink_clustering_buffer $leaf_buffer -dont_use_dummy_load
 repair_clock_nets
 
 # The scan chains follow the leaves now that they exist
@@ -443,7 +455,7 @@ proc register_tree_nets {clock} {
         set pending [list [[$block findInst $name] findITerm Y]]
         while {[llength $pending]} {
             set pending [lassign $pending output]
-            # The tree builder's dummy loads drive nothing
+            # A buffer with no load has no output net
             if {[$output getNet] eq "NULL"} continue
             set driver [$output getInst]
             set box [$driver getBBox]

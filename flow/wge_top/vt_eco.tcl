@@ -22,9 +22,12 @@ read_macro_liberty
 read_db $build/5_eco.odb
 apply_top_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_constraints
 read_spef -corner slow $build/5_eco.spef
 read_spef -corner fast $build/5_eco.spef
+
+# The port budgets count from the mean clock arrival, which the constraints
+# measure when they are read: after the SPEF, so that it is the extracted one
+read_constraints
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -27,6 +27,17 @@ It meets the skew, tile-mean and top hold-buffer targets that release 1.2
 missed. It misses five clock targets and the specification's slew limit
 at six tile clock pins, marked below.
 
+The head changes the top's clock leaves for power (top attempt 11, run
+record "Clock distribution of both levels for release 1.2", section 13),
+so it builds a candidate for a release after 1.3, not release 1.3. On the
+tile of release 1.3, the candidate's top whole run with `--record` gave
+`SIGNOFF PASS` (29 checks), and every project check passed. Against
+release 1.3 its clock cells take 3.98 mW at TT (994 cells), which meets
+the 4.0 mW target. Top hold is +7.0 ps and flat hold at FF +6.6 ps. The
+edge pairs reach 42.7 / 35.1 ps at SS / FF, so two pairs at FF now lie
+beyond the plan's 30 ps. `runs/signoff.csv` holds the candidate's top
+figures. It has not been built in a clean clone.
+
 The RTL is frozen as of commit cbb824d. An RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. Each
 release, the build that made it and the closure history are given in the
@@ -84,7 +95,9 @@ The misses marked above stay open, with their causes in the run record
   140 um away, and see up to 98.3 ps of slew at SS against the 40 ps of the
   specification, section 8.2; their tiles' mean insertion is 4 to 17 ps
   longer. No check holds this slew.
-- The top's clock cells take 5.42 mW at TT against 4.0 mW.
+- The top's clock cells take 5.42 mW at TT against 4.0 mW in release 1.3.
+  The candidate at the head meets the target (3.98 mW), but it needs
+  `make -j3 signoff` in a clean clone before it can be released.
 - The hop pairs lie within 43 ps at SS and 30 ps at FF, while the hop
   budgets still assume 80 / 70 ps (specification, section 8.1). A smaller
   figure, with the tile closed again against it, would cut the tile's hold
