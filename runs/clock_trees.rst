@@ -743,3 +743,18 @@ tiles takes 147.4 mW at SS and 224.8 mW at FF (estimates; release 1.3
 148.7 and 226.9 mW), and the top's drop on the worse rail is 1.55% at SS
 and 1.62% at FF. Attempt 11 is a candidate for a release after 1.3. It has
 not been built in a clean clone.
+
+A further trial aimed at the slew of the six inner tiles' ``clk`` pins
+(section 4.1 of Tuna-WGE integration). Their drivers stand at the ends of
+the row channels, where the pins lie 63 to 140 um away, because no cell can
+stand in a channel. The trial placed the drivers of the four innermost
+tiles (rows 0 and 1, columns 1 and 2) in the north strip or the south
+margin straight across the tile from the pin, 92 to 94 um away, so that the
+wire could cross the tile on M7. Judged at global route from attempt 11's
+placement (scratch run, not committed), it made things worse. Those pins'
+slew rose from 153 to 191 ps to 216 to 224 ps, and their arrival at SS from
+351 to 399 ps to 414 to 496 ps, because each driver now hangs on a trunk
+stop at the end of its strip, 100 to 180 um away. The register target of
+the clock stage rose from 441.9 to 474.7 ps. The change was not taken. A
+fix needs a trunk stop in the strip above each column, not only a moved
+driver.

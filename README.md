@@ -94,7 +94,9 @@ The misses marked above stay open, with their causes in the run record
 - Six tile `clk` pins are driven from the ends of their row channels, 63 to
   140 um away, and see up to 98.3 ps of slew at SS against the 40 ps of the
   specification, section 8.2; their tiles' mean insertion is 4 to 17 ps
-  longer. No check holds this slew.
+  longer. No check holds this slew. Drivers moved across the tile from
+  their pins, tried at global route, made it worse (run record "Clock
+  distribution of both levels for release 1.2", section 13).
 - The top's clock cells take 5.42 mW at TT against 4.0 mW in release 1.3.
   The candidate at the head meets the target (3.98 mW), but it needs
   `make -j3 signoff` in a clean clone before it can be released.
