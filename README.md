@@ -100,10 +100,10 @@ The misses marked above stay open, with their causes in the run record
 - The top's clock cells take 5.42 mW at TT against 4.0 mW in release 1.3.
   The candidate at the head meets the target (3.98 mW), but it needs
   `make -j3 signoff` in a clean clone before it can be released.
-- The hop pairs lie within 43 ps at SS and 30 ps at FF, while the hop
-  budgets still assume 80 / 70 ps (specification, section 8.1). A smaller
-  figure, with the tile closed again against it, would cut the tile's hold
-  buffers; it was not done. The figure is also taken by magnitude, though
+- The hop pairs lie within 43 ps at SS and 30 ps at FF (35.1 ps at FF on
+  the candidate at the head), while the hop budgets still assume 80 / 70 ps
+  (specification, section 8.1). A smaller figure, with the tile closed
+  again against it, would cut the tile's hold buffers; it was not done. The figure is also taken by magnitude, though
   hold at a tile input needs only the capture-late side.
 - Flat hold at FF stays under +10 ps: the routed repair round routes every
   net again after its hold repair, and that reroute moves single paths by
