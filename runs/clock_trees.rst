@@ -737,7 +737,10 @@ The clock cells meet 4.0 mW, by 0.02 mW. Hold in the top and in flat
 timing gained 2 ps, the tile-to-tile pairs lie within 24 ps, and the clock
 slew fell by 6 ps. The edge pairs at FF rose to 35.1 ps, with two pairs
 beyond the plan's 30 ps at FF and 47 at SS, all within the hop budgets'
-80 / 70 ps. The command's power and IR checks alone at SS and FF (the
+80 / 70 ps. The two at FF are reset hops: a regional copy of ``rst_n`` in
+the top (``u_core_reset.regional.copy[3].region_reg``) against a tile's
+``local_reset_reg`` (``u_tile_r0_c1``), where release 1.3's worst reset
+pair was -20.1 ps. The command's power and IR checks alone at SS and FF (the
 commands of ``make power-corners``) passed on attempt 11: the top with its
 tiles takes 147.4 mW at SS and 224.8 mW at FF (estimates; release 1.3
 148.7 and 226.9 mW), and the top's drop on the worse rail is 1.55% at SS
