@@ -761,3 +761,29 @@ stop at the end of its strip, 100 to 180 um away. The register target of
 the clock stage rose from 441.9 to 474.7 ps. The change was not taken. A
 fix needs a trunk stop in the strip above each column, not only a moved
 driver.
+
+14 Attempt 12: hold at the tile outputs, not taken
+--------------------------------------------------
+
+Attempt 11's worst flat hold at FF (+6.6 ps) was a path from a tile output
+to a top register (``u_tile_r2_c3/sum_e_data[8]_reg`` to
+``u_fold.lane[2].capture_data[8]_reg``). The tile's views hold one
+clock-to-output table, from the late clock arrival, so the top's own
+timing, and its hold repair, read such a path better than flat timing does.
+Attempt 12 repeated attempt 11's routed repair round (``5_eco``) with an
+early derate of 0.90 on the tiles' arcs, in place of the constraints'
+0.95, during the hold repair alone, and with the 911 nets from tile to
+tile kept out of the repair, since the receiving tile's input budgets
+cover them. The repair inserted 769 hold buffers where attempt 11's had
+inserted 684, and the round's own timing read +11.3 ps of hold at FF.
+
+After the round's reroute, flat timing (``make check-flat``) read +37.9 ps
+of setup and +20.1 ps of hold at SS, and +6.3 ps of hold at FF. The tile
+output paths now lie above it, and the five worst paths are ``grad_tdata``
+inputs to their entry registers (+6.3 to +8.2 ps), which the repair had
+taken to its 12 ps margin before the reroute. The edge pairs read 43.4 ps
+at SS (48 beyond 30 ps) and 35.1 ps at FF. Flat hold at FF did not improve,
+so the change was not taken. What limits it is the reroute after the hold
+repair, which moves the ``grad_tdata`` paths by up to 6 ps, not the tile's
+views. The top's whole run with ``--record`` on attempt 12 had not ended
+when this was written.

@@ -107,7 +107,9 @@ The misses marked above stay open, with their causes in the run record
   hold at a tile input needs only the capture-late side.
 - Flat hold at FF stays under +10 ps: the routed repair round routes every
   net again after its hold repair, and that reroute moves single paths by
-  up to 15 ps.
+  up to 15 ps. A stronger hold repair at the tile outputs (top attempt 12)
+  left the `grad_tdata` inputs at +6.3 ps and was not taken (run record
+  "Clock distribution of both levels for release 1.2", section 14).
 - The tile's timing views keep `write_timing_model`'s form, and flat timing
   of both netlists judges the hop (Tuna-WGE integration, section 9).
 - Shift power, dynamic drop and current density were not run, and the kit's
