@@ -785,5 +785,8 @@ taken to its 12 ps margin before the reroute. The edge pairs read 43.4 ps
 at SS (48 beyond 30 ps) and 35.1 ps at FF. Flat hold at FF did not improve,
 so the change was not taken. What limits it is the reroute after the hold
 repair, which moves the ``grad_tdata`` paths by up to 6 ps, not the tile's
-views. The top's whole run with ``--record`` on attempt 12 had not ended
-when this was written.
+views. The top's whole run with ``--record`` on attempt 12 gave ``SIGNOFF
+PASS wge_top: 29 passed`` (setup +37.9 ps, hold +11.3 ps in the top's own
+timing, 178.2 mW with the tiles), and every project check passed. Its
+figures were not taken into ``runs/signoff.csv``, which keeps attempt
+11's.
