@@ -187,6 +187,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 include flow/wge_top/top.mk
+include flow/wge_top/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and checks
@@ -216,15 +217,19 @@ ci-function:
 	$(SIGNOFF) run signoff/wge_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/wge_top_function
 	$(SIGNOFF) run signoff/wge_tile.toml --only lock,design,bench,coverage -j 8 --out $(CI_OUT)/wge_tile_function
 
+# The ECO's configuration reads the patched copy of the RTL
+ci-eco: $(ECO_RTL)/patched
+	$(SIGNOFF) run signoff/wge_top_eco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/wge_top_eco_function
+
 ci-tile: tile_place tile_check check-placed-tile
 
 ci-early: ci-tile top-synth
 	$(SIGNOFF) run signoff/wge_tile.toml --early $(TILE)/3_place.odb -j 8 --out $(CI_OUT)/wge_tile_early
 	$(SIGNOFF) run signoff/wge_top.toml --early $(TOP)/1_synth.v -j 8 --out $(CI_OUT)/wge_top_early
 
-ci: model-test ci-function ci-tile ci-early
+ci: model-test ci-function ci-eco ci-tile ci-early
 
-.PHONY: model-test check-placed-tile ci-function ci-tile ci-early ci
+.PHONY: model-test check-placed-tile ci-function ci-eco ci-tile ci-early ci
 
 # ----------------------------------------------------------------------------
 # Project checks and full sign-off
@@ -232,7 +237,7 @@ ci: model-test ci-function ci-tile ci-early
 
 include scripts/checks.mk
 
-PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check \
+PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-top-floorplan \
                   check-view-insertion check-model-compare check-abstract check-handoff-sdc
 
 # Every level from the committed files to GDS, the command's whole runs with
@@ -259,18 +264,26 @@ signoff-top: top-final handoff
 	status=0; $(SIGNOFF) run signoff/wge_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_top || status=$$?; \
 	  echo $$status > build/signoff/wge_top.status
 
+signoff-eco: eco-final handoff
+	@mkdir -p build/signoff
+	status=0; $(SIGNOFF) run signoff/wge_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_top_eco || status=$$?; \
+	  echo $$status > build/signoff/wge_top_eco.status
+
 # The project's checks read the finished databases and views, not the
-# command's output, so under make -j3 they run beside the whole runs
-signoff-checks: tile top-final handoff
+# command's output, so under make -j3 they run beside the whole runs. They
+# judge the ECO's top (CHECK_TOP in scripts/checks.mk).
+signoff-checks: tile eco-final handoff
 	@mkdir -p build/signoff
 	status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=$$?; echo $$status > build/signoff/checks.status
 
-signoff: signoff-tile signoff-top signoff-checks
-	@for part in wge_tile wge_top checks; do \
-	  echo "$$part: exit status $$(cat build/signoff/$$part.status)"; done
-	@! grep -qv '^0$$' build/signoff/wge_tile.status build/signoff/wge_top.status build/signoff/checks.status
+SIGNOFF_PARTS := wge_tile wge_top wge_top_eco checks
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+signoff: signoff-tile signoff-top signoff-eco signoff-checks
+	@for part in $(SIGNOFF_PARTS); do \
+	  echo "$$part: exit status $$(cat build/signoff/$$part.status)"; done
+	@! grep -qv '^0$$' $(foreach part,$(SIGNOFF_PARTS),build/signoff/$(part).status)
+
+.PHONY: signoff signoff-tile signoff-top signoff-eco signoff-checks
 
 # ----------------------------------------------------------------------------
 # Power and static IR drop at SS and FF

@@ -146,3 +146,41 @@ and not on a hop. It is a scan link in ``u_tile_r1_c2``, from
 ``kernel[1].lanes[2].element.adder.sign_3_reg`` to ``grad_s_data[14]_reg``,
 whose capture clock arrives at 393.3 ps against 343.3 ps at its launch
 (``make check-flat`` at FF, +4.0 ps of slack).
+
+4 Review of the release 1.6 plan
+================================
+
+Release 1.6 is an ECO on the routed top of release 1.5 that holds each SRAM's
+chip enable low while ``scan_en`` is high. The review of its plan found five
+cases. They are listed in the following table with the fix in the plan and
+the stage, check or run that covers each.
+
+=====  ===========================================  ========  ==============================================  ================================
+ID     Failing case                                 Severity  Fix                                             Cover
+=====  ===========================================  ========  ==============================================  ================================
+E1     The plan's in-place route of the touched     serious   The new and changed nets are routed with the    the ECO stages (``make
+       nets cannot keep the hold goal. On this                wiring of every other net held, and             eco-route``); ECO sign-off,
+       database it left broken nets, and a full               ``nets_rerouted`` is bounded by the touched     check frozen and the timing
+       reroute moved hold by up to 8 ps through               nets. A hold repair round runs only if that     checks
+       clock wires and by 6 ps on ``grad_tdata``              route fails, and its buffers are counted
+       paths.                                                 apart.
+E2     The reset rule covered only the last scan    serious   A test that must keep the memories holds the    gate-level retention test
+       load, so a capture still wrote the store. A            five enable flops at 0 in every load that a     (``make check-sram-retention``)
+       second capture pulse reloads ``store_ce``              capture follows, and captures with one pulse.
+       from random state, and a retention run with            The retention run makes at least two random
+       one load would pass anyway.                            loads, each with its capture, before the last
+                                                              load.
+E3     Fill listed under ``except`` fails the       minor     Fill is not listed.                             ECO sign-off, check frozen
+       frozen check. Its placement item compares
+       only cells with signal pins, so removed
+       fill is never reported, and an exception
+       that matches no change fails.
+E4     The ``scan_en`` spine nets are marked        minor     The ECO script lifts the mark for the           the ECO stage (``make
+       do-not-touch, and connecting a gate to one             connection and restores it afterwards.          eco-edit``)
+       stops with ODB-0373.
+E5     Shift power cannot show the SRAM accesses    minor     Power in shift is compared on the standard      shift power measurement in the
+       that the ECO removes. The kit's SRAM views             cells alone, and the SRAMs' share is stated as  ECO's run record
+       charge the same clock pin energy at every              not modelled.
+       edge whatever ``ce_in`` does, and the power
+       table adds 3.0 mW to each SRAM.
+=====  ===========================================  ========  ==============================================  ================================

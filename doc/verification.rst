@@ -132,7 +132,8 @@ be subnormal.
 
 The mutant check of the top's draw left six survivors. The outcome for each
 is listed in the following table. A survivor is answered by a test of the
-specified behaviour at the ports, and neither the RTL nor the draw is changed.
+specified behaviour at the ports, or by a written argument where no test can
+reach it, and neither the RTL nor the draw is changed.
 
 ======  ==================================================  ===========================================
 Mutant  Change                                              Outcome
@@ -141,20 +142,25 @@ Mutant  Change                                              Outcome
         multiplier of tile row 1, column 2, kx 1, lane 0
 10      bit 6 of ``last_row`` inverted in the second        caught by ``backpressure`` (1 by 65 pass
         before-last term of the gradient input              behind a held readout)
-12      ``out_read`` of the first line buffer stuck at 1    equivalent at the ports, section 4.1
+12      ``out_read`` of the first line buffer stuck at 1    argued equivalent at the ports, section 4.1
 30      ``flush_carry`` stuck at 1 in the rounding select   caught by ``special`` (rounding carry)
         of the adder of tile row 2, column 3, kx 1, lane 1
 94      first before-last term of the activation input      caught by ``stalls``, ``modes``,
         stuck at 0                                          ``backpressure``, ``small``, ``commands``
                                                             and ``special``
-105     ``postponed`` of fold lane 0 stuck at 0             unreachable in functional mode, section 4.2
+105     ``postponed`` of fold lane 0 stuck at 0             argued unreachable in functional mode,
+                                                            section 4.2
 ======  ==================================================  ===========================================
 
-With these tests the draw catches 29 of 30 mutants over all modules, with one
-more proved equivalent, and 19 of 20 in control logic. The numbers above are
-those of the draw before the top's scan stage registers and regional reset
-copies were added to the RTL. In the draw of the present RTL the same two
-changes survive as mutants 11 and 104, and the totals are unchanged.
+With these tests the draw catches 29 of 30 mutants over all modules and 19 of
+20 in control logic. One more mutant over all modules was proved equivalent by
+the sign-off command and replaced in the draw. The two that are left, mutants
+12 and 105, are not proved. Mutant 12 rests on the argument of section 4.1
+that no port can see it, and mutant 105 on the argument of section 4.2 that
+its case cannot arise in functional mode. The numbers above are those of the
+draw before the top's scan stage registers and regional reset copies were
+added to the RTL. In the draw of the present RTL the same two changes survive
+as mutants 11 and 104, and the totals are unchanged.
 
 Mutants 10 and 94 let a stream take its last beat while an earlier readout
 still runs. They are caught by the check of the last beat in section 1, which
@@ -237,12 +243,15 @@ Mutant  Change                                              Outcome
         of the aligned operand, adder of kx 2, lane 1
 18      NaN test of the activation stuck at 0 in the        caught by ``special`` (NaN pixel)
         multiplier of kx 0, lane 0
-94      ``~combining`` stuck at 1 in ``accept`` of kx 1,    unreachable from the ports, section 5.1
-        lane 1
+94      ``~combining`` stuck at 1 in ``accept`` of kx 1,    argued unreachable from the ports,
+        lane 1                                              section 5.1
 ======  ==================================================  ===========================================
 
-With these tests the draw catches all 30 mutants over all modules, with three
-more proved equivalent, and 19 of 20 in control logic.
+With these tests the draw catches all 30 mutants over all modules and 19 of 20
+in control logic. Three more mutants over all modules were proved equivalent by
+the sign-off command and replaced in the draw. The one that is left, mutant 94,
+is not proved. It rests on the argument of section 5.1 that no port stimulus
+reaches its case.
 
 Mutant 1 flushes every sum whose exponent field is 4 and that has no rounding
 carry. In the exponent four plane each partial sum reaches that field by

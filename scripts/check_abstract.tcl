@@ -25,8 +25,9 @@ proc to_um {value} {
 # ----------------------------------------------------------------------------
 
 # LEF can name another abstract, such as an earlier pass
-set database build/wge_top/6_final.odb
-set lef      build/wge_top/views/wge_top.lef
+set top      [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "build/wge_top"}]
+set database $top/6_final.odb
+set lef      $top/views/wge_top.lef
 if {[info exists ::env(LEF)]} {
     set lef $::env(LEF)
 }

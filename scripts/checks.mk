@@ -7,9 +7,14 @@
 CHECKS := build/checks
 STA    ?= sta -no_init -exit -threads 4
 
+# The checks judge the released top, which is the ECO's. CHECK_TOP=build/wge_top
+# and CHECK_RTL=rtl judge release 1.5's.
+export CHECK_TOP ?= $(ECO)
+CHECK_RTL        ?= $(ECO_RTL)
+
 # A dry run of flat timing can name another top netlist and FLAT_TOP_SPEF=none
-FLAT_TOP_NETLIST ?= build/wge_top/6_final.v
-FLAT_TOP_SPEF    ?= build/wge_top/6_final.spef
+FLAT_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
+FLAT_TOP_SPEF    ?= $(CHECK_TOP)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -21,11 +26,11 @@ check-scan-tile:
 
 check-scan-top:
 	@mkdir -p $(CHECKS)
-	python3 scripts/scan_shift.py top 2>&1 | tee $(CHECKS)/scan_top.log
+	python3 scripts/scan_shift.py top --top-build $(CHECK_TOP) --chains $(TOP)/scan_chains.txt 2>&1 | tee $(CHECKS)/scan_top.log
 
 check-four-state:
 	@mkdir -p $(CHECKS)
-	bash scripts/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
+	FOUR_STATE_RTL=$(CHECK_RTL) bash scripts/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -102,5 +107,11 @@ check-abstract:
 	@mkdir -p $(CHECKS)
 	$(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee $(CHECKS)/check_abstract.log
 
-.PHONY: check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat
+# The floorplan targets on the released top's final database, which keeps
+# the placed top's floorplan (top-check judges the placed top itself)
+check-top-floorplan:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(CHECK_TOP)/6_final.odb $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(CHECKS)/top_floorplan.log
+
+.PHONY: check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat check-top-floorplan
 .PHONY: check-view-insertion check-model-compare check-abstract

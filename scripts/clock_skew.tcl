@@ -16,9 +16,10 @@ if {$corner ni {SS FF}} {
 set pair_limit      [dict get {SS 80.0 FF 70.0} $corner]
 set plan_pair_limit 30.0
 
-set top_netlist  build/wge_top/6_final.v
-set top_spef     build/wge_top/6_final.spef
-set top_def      build/wge_top/6_final.def
+set top_folder   [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "build/wge_top"}]
+set top_netlist  $top_folder/6_final.v
+set top_spef     $top_folder/6_final.spef
+set top_def      $top_folder/6_final.def
 set tile_netlist build/wge_tile/6_final.v
 set tile_spef    build/wge_tile/6_final.spef
 set tile_lef     build/wge_tile/views/wge_tile.lef

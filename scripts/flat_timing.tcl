@@ -10,8 +10,9 @@ if {$corner ni {SS FF}} {
     exit 1
 }
 
-set top_netlist  build/wge_top/6_final.v
-set top_spef     build/wge_top/6_final.spef
+set top_folder   [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "build/wge_top"}]
+set top_netlist  $top_folder/6_final.v
+set top_spef     $top_folder/6_final.spef
 set tile_netlist build/wge_tile/6_final.v
 set tile_spef    build/wge_tile/6_final.spef
 set sdc          constraints/wge_top_func.sdc

@@ -22,7 +22,11 @@ set corner_name [string tolower $corner]
 
 set kit      $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  build/synth/lib
+# CHECK_TOP names the top's build folder, release 1.5's or the ECO's
 set folder   build/wge_$level
+if {$level eq "top" && [info exists ::env(CHECK_TOP)]} {
+    set folder $::env(CHECK_TOP)
+}
 set database $folder/6_final.odb
 set spef     $folder/6_final.spef
 set sdc      constraints/wge_${level}_$mode.sdc

@@ -21,7 +21,7 @@ set corner_name [string tolower $corner]
 
 set kit      $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  build/synth/lib
-set top      build/wge_top
+set top      [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "build/wge_top"}]
 set sdc      constraints/wge_top_func.sdc
 set checks   build/checks
 set own_file $checks/model_compare_own_$corner_name.tcl

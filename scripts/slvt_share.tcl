@@ -7,7 +7,8 @@ set stages {6_final 5_route 4_eco 4_cts 3_place 2_floorplan}
 
 # CHECK_TILE_DB and CHECK_TOP_DB can name another database, such as a
 # scratch copy
-set levels [list tile build/wge_tile CHECK_TILE_DB top build/wge_top CHECK_TOP_DB]
+set top_folder [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "build/wge_top"}]
+set levels [list tile build/wge_tile CHECK_TILE_DB top $top_folder CHECK_TOP_DB]
 
 proc latest_database {folder} {
     global stages

@@ -23,7 +23,11 @@ set corner_name [string tolower $corner]
 # ----------------------------------------------------------------------------
 
 # VIEW and TILE_VIEW can name other views, such as an earlier pass
+# CHECK_TOP names the top's build folder, release 1.5's or the ECO's
 set folder   build/wge_$level
+if {$level eq "top" && [info exists ::env(CHECK_TOP)]} {
+    set folder $::env(CHECK_TOP)
+}
 set database $folder/6_final.odb
 set spef     $folder/6_final.spef
 set sdc      constraints/wge_${level}_func.sdc

@@ -3,6 +3,7 @@
 # ============================================================================
 
 TOP        := build/wge_top
+ECO        := build/wge_top_eco
 TILE_VIEWS := build/wge_tile/views
 TILE_RTL   := $(RTL_DIR)/wge_tile.v
 TOP_RTL    := $(filter-out $(TILE_RTL),$(RTL))
@@ -126,24 +127,27 @@ clean-top:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-TOP_VIEWS    := $(TOP)/views
-TOP_ABSTRACT := $(TOP)/6_final.odb $(TOP)/6_final.spef $(SRAM_LIBS) \
+# The top's hand-off comes from the ECO's database, which holds the SRAM
+# enable gates; RELEASE_TOP=$(TOP) gives release 1.5's
+RELEASE_TOP  ?= $(ECO)
+TOP_VIEWS    := $(RELEASE_TOP)/views
+TOP_ABSTRACT := $(RELEASE_TOP)/6_final.odb $(RELEASE_TOP)/6_final.spef $(SRAM_LIBS) \
                 $(call src,flow/wge_top/abstract.tcl flow/lib/model_arcs.tcl flow/lib/model_drive.tcl constraints/wge_top_func.sdc)
 
 # One session per corner, as for the tile. Each writes a late and an early
 # view (flow/lib/model_arcs.tcl), beside the tool's own view (_tool.lib)
 # and the driving cell delays (_drive.tcl) that they were made from.
 $(TOP_VIEWS)/wge_top.lef $(TOP_VIEWS)/wge_top_ss.lib $(TOP_VIEWS)/wge_top_ss_early.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ss.lib $(SS_LIBS)
-	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
-	TOP_BUILD=$(TOP) STAGE=6_final CORNER=SS $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_ss.log
+	@mkdir -p $(TOP_VIEWS) $(RELEASE_TOP)/logs
+	TOP_BUILD=$(RELEASE_TOP) STAGE=6_final CORNER=SS $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(RELEASE_TOP)/logs/views_ss.log
 
 $(TOP_VIEWS)/wge_top_ff.lib $(TOP_VIEWS)/wge_top_ff_early.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_ff.lib $(FF_LIBS)
-	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
-	TOP_BUILD=$(TOP) STAGE=6_final CORNER=FF $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_ff.log
+	@mkdir -p $(TOP_VIEWS) $(RELEASE_TOP)/logs
+	TOP_BUILD=$(RELEASE_TOP) STAGE=6_final CORNER=FF $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(RELEASE_TOP)/logs/views_ff.log
 
 $(TOP_VIEWS)/wge_top_tt.lib $(TOP_VIEWS)/wge_top_tt_early.lib &: $(TOP_ABSTRACT) $(TILE_VIEWS)/wge_tile_tt.lib $(TT_LIBS)
-	@mkdir -p $(TOP_VIEWS) $(TOP)/logs
-	TOP_BUILD=$(TOP) STAGE=6_final CORNER=TT $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(TOP)/logs/views_tt.log
+	@mkdir -p $(TOP_VIEWS) $(RELEASE_TOP)/logs
+	TOP_BUILD=$(RELEASE_TOP) STAGE=6_final CORNER=TT $(OPENROAD) flow/wge_top/abstract.tcl 2>&1 | tee $(RELEASE_TOP)/logs/views_tt.log
 
 TOP_VIEW_LIBS := _ss.lib _ss_early.lib _ff.lib _ff_early.lib _tt.lib _tt_early.lib
 top-views: $(addprefix $(TOP_VIEWS)/wge_top,.lef $(TOP_VIEW_LIBS))
@@ -182,7 +186,7 @@ $(HANDOFF)/wge_tile/wge_tile.pins: $(TILE)/6_final.odb $(call src,scripts/pin_or
 	@mkdir -p $(@D) $(TILE)/logs
 	DB=$< OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(TILE)/logs/pin_order.log
 
-$(addprefix $(HANDOFF)/wge_top/wge_top,.gds .v .spef): $(HANDOFF)/wge_top/wge_top.%: $(TOP)/6_final.%
+$(addprefix $(HANDOFF)/wge_top/wge_top,.gds .v .spef): $(HANDOFF)/wge_top/wge_top.%: $(RELEASE_TOP)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -190,16 +194,16 @@ $(addprefix $(HANDOFF)/wge_top/wge_top,.lef $(TOP_VIEW_LIBS)): $(HANDOFF)/wge_to
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF_SDC): $(HANDOFF)/wge_top/%.sdc: $(TOP)/6_final.odb $(TOP)/6_final.spef $(SRAM_LIBS) $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) \
+$(TOP_HANDOFF_SDC): $(HANDOFF)/wge_top/%.sdc: $(RELEASE_TOP)/6_final.odb $(RELEASE_TOP)/6_final.spef $(SRAM_LIBS) $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) \
                     $(addprefix $(TILE_VIEWS)/wge_tile,_ss.lib _ff.lib _tt.lib) \
                     $(call src,scripts/handoff_sdc.tcl constraints/wge_top_func.sdc constraints/wge_top_shift.sdc)
-	@mkdir -p $(@D) $(TOP)/logs
-	LEVEL=top MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) OUT=$@ \
-	  $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(TOP)/logs/handoff_$*.log
+	@mkdir -p $(@D) $(RELEASE_TOP)/logs
+	CHECK_TOP=$(RELEASE_TOP) LEVEL=top MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) OUT=$@ \
+	  $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(RELEASE_TOP)/logs/handoff_$*.log
 
-$(HANDOFF)/wge_top/wge_top.pins: $(TOP)/6_final.odb $(call src,scripts/pin_order.tcl)
-	@mkdir -p $(@D) $(TOP)/logs
-	DB=$< OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(TOP)/logs/pin_order.log
+$(HANDOFF)/wge_top/wge_top.pins: $(RELEASE_TOP)/6_final.odb $(call src,scripts/pin_order.tcl)
+	@mkdir -p $(@D) $(RELEASE_TOP)/logs
+	DB=$< OUT=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(RELEASE_TOP)/logs/pin_order.log
 
 handoff: $(TILE_HANDOFF) $(TOP_HANDOFF)
 
