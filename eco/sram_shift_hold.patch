@@ -1,3 +1,7 @@
+# ============================================================================
+# sram_shift_hold.patch  SRAM chip enables held low in scan shift
+# ============================================================================
+
 --- a/rtl/wge_linebuf_ram.v
 +++ b/rtl/wge_linebuf_ram.v
 @@ -4,6 +4,7 @@

@@ -39,12 +39,11 @@ $(ECO)/1_edit.odb $(ECO)/1_edit.def $(ECO)/eco_nets.txt &: $(TOP)/6_final.odb $(
 	@mkdir -p $(ECO)/logs
 	$(OPENROAD) flow/wge_top/eco_sram_shift.tcl 2>&1 | tee $(ECO)/logs/1_edit.log
 
-# The changed nets routed with every other wire held
-$(ECO)/2_held.odb: $(ECO)/1_edit.def $(ECO)/eco_nets.txt $(call src,flow/wge_top/eco_route_held.tcl) $(TOP_SETUP)
-	$(OPENROAD) flow/wge_top/eco_route_held.tcl 2>&1 | tee $(ECO)/logs/2_held.log
-
-$(ECO)/3_splice.odb: $(ECO)/1_edit.odb $(ECO)/2_held.odb $(call src,flow/wge_top/eco_splice.tcl) $(TOP_SETUP)
-	$(OPENROAD) flow/wge_top/eco_splice.tcl 2>&1 | tee $(ECO)/logs/3_splice.log
+# The changed nets routed with every other wire held, spliced into the edited
+# top and checked, in rounds until no rule violation touches them
+$(ECO)/3_splice.odb: $(ECO)/1_edit.odb $(ECO)/1_edit.def $(ECO)/eco_nets.txt \
+                     $(call src,flow/wge_top/eco_route.sh flow/wge_top/eco_route_held.tcl flow/wge_top/eco_splice.tcl) $(TOP_SETUP)
+	bash flow/wge_top/eco_route.sh
 
 # Fill, views and extraction as in the frozen flow
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/3_splice.odb $(call src,flow/lib/finish.tcl) $(TOP_SETUP) $(TOP_SDC)

@@ -68,6 +68,28 @@ foreach net [$block getNets] {
 utl::info FLW 311 "$held nets held as special wires ($shapes shapes), [llength $routed] to route"
 
 # ----------------------------------------------------------------------------
+# Keep-outs of earlier rounds
+# ----------------------------------------------------------------------------
+
+# Each rule violation that an earlier round left on an ECO net, widened by
+# 20 nm, is blocked on its layer
+set dbu [$block getDbUnitsPerMicron]
+set keepouts 0
+if {[file exists $eco/eco_keepouts.txt]} {
+    set handle [open $eco/eco_keepouts.txt]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign $line layer x1 y1 x2 y2
+        set widen 0.02
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x1 - $widen) * $dbu)}] [expr {round(($y1 - $widen) * $dbu)}] \
+            [expr {round(($x2 + $widen) * $dbu)}] [expr {round(($y2 + $widen) * $dbu)}]
+        incr keepouts
+    }
+    close $handle
+}
+utl::info FLW 314 "$keepouts keep-outs from earlier rounds"
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 

@@ -48,4 +48,76 @@ if {[llength $open]} {
     utl::error FLW 323 "[llength $open] nets without wires: [lrange $open 0 4]"
 }
 
-write_db $eco/3_splice.odb
+# ----------------------------------------------------------------------------
+# Rule check around the ECO's nets
+# ----------------------------------------------------------------------------
+
+# The router in the scratch session keeps spacing to the held wires but not
+# the M3 corner spacing, which gave two corner violations against held nets
+# in the first route. Each violation that touches an ECO net becomes a
+# keep-out of the next round's route.
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+set margin        [expr {2 * [$block getDbUnitsPerMicron]}]
+set markers       0
+set keepouts      {}
+foreach name $routed {
+    set x1 1e12
+    set y1 1e12
+    set x2 -1e12
+    set y2 -1e12
+    $path_iterator begin [[$block findNet $name] getWire]
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set box [[$path_shape cget -shape] getBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+    }
+    set report $eco/reports/3_splice.$name.drc.rpt
+    drt::check_drc -box [list [expr {int($x1 - $margin)}] [expr {int($y1 - $margin)}] \
+        [expr {int($x2 + $margin)}] [expr {int($y2 + $margin)}]] -output_file $report -marker_name eco_$name
+
+    set handle [open $report]
+    set type ""
+    set sources {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> type]} continue
+        if {[regexp {srcs: (.*)$} $line -> found]} {
+            set sources [regsub -all {(net|inst|iterm|bterm|obs):} $found {}]
+            continue
+        }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                -> bx1 by1 bx2 by2 layer]} {
+            set touched 0
+            foreach source $sources {
+                if {[lsearch -sorted $routed $source] >= 0} {
+                    set touched 1
+                }
+            }
+            if {$touched} {
+                lappend keepouts [list $layer $bx1 $by1 $bx2 $by2 $type $sources]
+            }
+        }
+    }
+    close $handle
+}
+set keepouts [lsort -unique $keepouts]
+foreach keepout $keepouts {
+    utl::warn FLW 324 "Rule violation on an ECO net: $keepout"
+}
+
+if {[llength $keepouts]} {
+    set handle [open $eco/eco_keepouts.txt a]
+    foreach keepout $keepouts {
+        puts $handle [lrange $keepout 0 4]
+    }
+    close $handle
+    utl::info FLW 325 "[llength $keepouts] violations kept out of the next round"
+} else {
+    utl::info FLW 326 "No rule violation on the ECO's nets"
+    write_db $eco/3_splice.odb
+}
