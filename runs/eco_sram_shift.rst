@@ -1,0 +1,139 @@
+.. ===========================================================================
+.. eco_sram_shift.rst  SRAM enable ECO on release 1.5's routed top
+.. ===========================================================================
+
+SRAM enable ECO on release 1.5's routed top
+===========================================
+
+1 Change
+--------
+
+Each SRAM's ``ce_in`` came straight from a flop of chain 12 or 14, so every
+scan load read and wrote the five SRAMs at random addresses. The ECO holds
+each chip enable low while ``scan_en`` is high. In the RTL the patch
+``eco/sram_shift_hold.patch`` gives each memory wrapper a ``scan_en`` input
+and drives the macro with ``ce & ~scan_en``. On the routed top of release
+1.5 the stage ``flow/wge_top/eco_sram_shift.tcl`` adds one
+``AND2x2_ASAP7_75t_R`` in front of each ``ce_in`` and one
+``INVx1_ASAP7_75t_R`` fed by the nearest ``scan_en`` spine net. The write
+enables are left alone, because the macro neither reads nor writes without
+``ce_in``. Release 1.5's RTL, scripts and databases are unchanged, and
+``make`` still rebuilds them first.
+
+The stage finds every object by query. The five macros are the instances of
+``fakeram*`` masters. Each enable's driver is the output on its net. The
+spine nets are the do-not-touch nets below the ``scan_en`` port's buffers,
+and each macro takes the one whose pins lie nearest its ``ce_in`` (chosen
+before any edit). The mark is lifted for the connection and put back, since
+ODB-0373 refuses a connection to a marked net. The tools' own lines of the
+candidate build follow.
+
+::
+
+    [INFO FLW-0303] u_linebuf0.u_macro: ce_in on linebuf0_ce from _15042_/Y, scan_en from scan_en_west_13622 (119.7 um)
+    [INFO FLW-0303] u_linebuf1.u_macro: ce_in on net3276 from place3277/Y, scan_en from scan_en_west_13622 (119.7 um)
+    [INFO FLW-0303] u_store0.u_macro: ce_in on net3178 from place3179/Y, scan_en from scan_en_r0_c33612 (85.9 um)
+    [INFO FLW-0303] u_store1.u_macro: ce_in on net3275 from place3276/Y, scan_en from scan_en_east_13625 (23.0 um)
+    [INFO FLW-0303] u_store2.u_macro: ce_in on net3270 from place3271/Y, scan_en from scan_en_east_03626 (23.0 um)
+    [INFO FLW-0304] 175 fill cells removed beside the SRAM enable pins
+    [INFO FLW-0307] 19 nets to route, listed in build/wge_top_eco/eco_nets.txt
+
+2 Placement and routing
+-----------------------
+
+Fill within 6 um and three rows of each new cell's place is removed. Every
+other cell is locked while ``detailed_placement`` legalizes the ten new
+cells (largest move 0.8 um), and the finishing step fills the gaps again.
+The new cells stand beside the pins: at x = 11.07 um east of the line
+buffers, and at x = 466.2 to 466.7 um west of the stores.
+
+The 19 changed nets are the five enables, the five gated enables, the five
+inverted ``scan_en`` nets and the four spine nets that feed the inverters.
+They are routed with every other wire held. A scratch session reads the
+edited top from its DEF and turns each of the other 24,994 routed nets into
+a special net whose 376,382 wire shapes become special wires, so the router
+sees them as fixed (``flow/wge_top/eco_route_held.tcl``). Global routing then
+gives guides to the 19 nets only, and the detailed router routes them
+(880 um, 267 vias, 0 violations at its end). ``flow/wge_top/eco_splice.tcl``
+appends their wires to the edited database.
+
+The router in the scratch session keeps spacing to the held wires, but not
+the corner spacing of M3 (0.02 um). The sign-off routing check of the first
+ECO build failed on two corner violations against held nets.
+
+::
+
+    fail rules/Corner_Spacing/M3: 2 ... _08635_ and scan_en_r0_c33612 at 466.659 200.815 um,
+         clkdelay_2664361 and eco_u_store1_scan_en_n at 466.839 160.171 um
+
+The splice step now runs the router's rule check in a box 2 um around each
+ECO net, and each violation on an ECO net becomes an obstruction of the next
+round's route, widened by 20 nm (``flow/wge_top/eco_route.sh``, at most four
+rounds). The candidate build found the same two violations in round 1 and
+none in round 2.
+
+::
+
+    [WARNING FLW-0324] Rule violation on an ECO net: M3 466.6500 200.8130 466.6680 200.8160 {Corner Spacing} {_08635_ scan_en_r0_c33612}
+    [WARNING FLW-0324] Rule violation on an ECO net: M3 466.8300 160.1710 466.8480 160.1710 {Corner Spacing} {clkdelay_2664361 eco_u_store1_scan_en_n}
+    [INFO FLW-0325] 2 violations kept out of the next round
+    [INFO FLW-0326] No rule violation on the ECO's nets
+    eco_route: clean after round 2
+
+The DEF of release 1.5's final top and that of the ECO were compared net by
+net (the NETS section, connections and wiring). All 25,253 nets outside the
+19 are byte for byte equal, the nine changed nets that existed before differ,
+and the ten new nets are the ECO's. No hold repair round was needed, so the
+ECO adds no buffer.
+
+3 Failed tries
+--------------
+
+The first edit named each gate like its output net (``eco_u_store2_ce`` for
+both). Extraction then wrote nodes such as ``eco_u_store2_ce:10`` that the
+parasitics reader took for a pin of the instance and dropped (STA-1652). The
+cells are now named ``eco_<sram>_gate`` and ``eco_<sram>_inverter``. The
+first route gave the two corner violations of section 2, which the rounds
+now remove.
+
+4 Results
+---------
+
+The figures of release 1.5 (its build) and of the ECO's candidate build are
+compared in the following table. Timing is the command's whole run at SS
+and FF and ``make check-flat``. Power and paths through the SRAMs rest on
+their typical-only views and are estimates.
+
+==============================  ================  ================
+Figure                          Release 1.5       ECO
+==============================  ================  ================
+Top setup at SS                 +30.9 ps          +30.7 ps
+Top hold at FF                  +15.5 ps          +15.5 ps
+Top hold at SS                  +25.5 ps          +25.7 ps
+Flat setup at SS                +30.9 ps          +30.7 ps
+Flat hold at FF                 +8.7 ps           +8.7 ps
+Flat setup at FF                +283.2 ps         +283.9 ps
+Cells added, moved, removed     --                10, 0, 0
+Nets rerouted                   --                19
+Wire length                     172,932 um        173,239 um
+Vias                            212,124           212,298
+Timed endpoints                 26,620            26,615
+Power at TT, workload           178.3 mW          178.3 mW
+Static IR drop at TT            1.52%             1.52%
+Port skew                       28.35 ps          28.35 ps
+==============================  ================  ================
+
+Five endpoints fewer are timed, because in mode ``shift`` each ``ce_in`` is
+now held at 0 by the gate and is no longer an endpoint. The goals of the
+ECO's configuration (at most 10 cells added, none moved, at most 19 nets
+rerouted, top setup at least +28.9 ps and hold at least +13.5 ps) and the
+flat goals (+28.9 ps at SS, +6.7 ps at FF) are met.
+
+The whole run with ``--record`` on the candidate build gave ``SIGNOFF PASS
+wge_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record``
+(``runs/wge_top_eco_candidate.txt``). ``frozen`` passed its six items
+(ports, pins, pin order, outline, clock tree, placement). ``equiv`` compared
+the ECO's netlist with the synthesis of the patched RTL with ``scan_en`` at
+0. The mutant draw of the patched RTL holds three mutants of the new gates
+(an inverted gate, an inverted ``~scan_en`` and ``~scan_en`` stuck at 0), and
+the locked bench catches all three; the survivors are release 1.5's two.
