@@ -541,16 +541,90 @@ copies among them, and each tile 29. The chains hold the reset synchronizers
 and the crossing toggles, so functional operation after scan starts with a
 reset of both domains. No capture mode is defined.
 
-The chip enable and write enable of each of the five SRAMs are driven
-straight by one flop of chain 12 or 14, without ``scan_en`` in their cone.
-That cone was listed by ``scripts/sram_enables.tcl``, run by hand on the
-routed top of release 1.1 (third closure build), and was not listed again on
-the candidate. The candidate's chain list still puts the enable flops of the
-line buffers in chain 12 and those of the store in chain 14. In shift the
-enables follow the scan data, so the SRAMs are read and written at random
-addresses while the chains load. After scan the store and the line buffers
-are therefore undefined, as after power-up, and the first pass of each input
-channel must be an overwrite pass (interface specification, section 3.1).
+7.1 SRAMs in shift
+------------------
+
+Release 1.6 holds the chip enable of each of the five SRAMs at 0 while
+``scan_en`` is 1. An AND gate in front of each macro's ``ce_in`` takes the
+enable and an inverted copy of ``scan_en`` (run record "SRAM enable ECO on
+release 1.5's routed top"). A scan load therefore neither reads nor writes
+the line buffers or the gradient store, and the shift checks of section 6 of
+that record see ``ce_in`` at 0 at every shift edge. The write enables are
+not gated, because a macro does nothing without its chip enable. In
+functional mode ``scan_en`` is 0, the gates pass the enables unchanged, and
+the gated enables meet setup with the margin of release 1.5 (the command's
+equivalence check compares the netlist with ``scan_en`` held at 0). In
+release 1.5 and earlier, every SRAM was read and written at random
+addresses during a load, and once more at the last shift edge.
+
+Each enable still comes from one flop of chain 12 or 14. A capture edge is
+a functional edge, so an enable loaded with 1 accesses its SRAM at that
+edge, and a second capture pulse can load an enable from the random state of
+the design. The enable flops are listed in the following table.
+
+===================  =====  ========  ==========================  ==============
+Flop in the netlist  Chain  Position  RTL signal                  SRAM
+===================  =====  ========  ==========================  ==============
+``linebuf0_ce_reg``  12     1,589     ``u_seq`` ``slot_ce``       ``u_linebuf0``
+``line0_ce_reg``     12     1,521     ``u_line0`` ``out_ce``      ``u_linebuf1``
+``u_store0.ce_reg``  14     649       ``u_fold`` ``store_ce[0]``  ``u_store0``
+``u_store1.ce_reg``  14     764       ``u_fold`` ``store_ce[1]``  ``u_store1``
+``u_store2.ce_reg``  14     1,700     ``u_fold`` ``store_ce[2]``  ``u_store2``
+===================  =====  ========  ==========================  ==============
+
+Each macro's ``ce_in`` is the flop's stored value, so a 0 loaded into the
+flop keeps its SRAM idle. A test that must keep the contents of the store
+and the line buffers follows three rules.
+
+* Every load that a capture follows, the last load included, holds the five
+  enable flops at 0. The first edge after ``scan_en`` falls samples the
+  loaded enables before any reset acts, and with the enables loaded active
+  every SRAM is accessed at that edge.
+* Each capture is a single ``clk`` pulse, so that no enable is loaded from
+  the random state of the design and then acts.
+* The test ends with a load that also puts the reset synchronizers and
+  their copies in the reset state, with ``rst_n`` held low from before
+  ``scan_en`` falls. The reset registers are listed in the next table.
+
+==============================================  =====  ==============  =================================
+Flop in the netlist                             Chain  Position        Role, value in reset
+==============================================  =====  ==============  =================================
+``u_core_reset.sample_reg``                     12     1,714           core synchronizer, first stage, 0
+``u_core_reset.value_reg``                      12     1,713           core synchronizer, second stage, 0
+``u_act_in.rst_n_reg``                          12     1,799           west copy, 0
+``north_rst_n_reg``                             12     1,798           north copy, 0
+``east_rst_n_reg``                              13     180             east copy, 0
+``u_core_reset.regional.copy[3].region_reg``    12     4               tile row 0 copy, 0
+``u_core_reset.regional.copy[4].region_reg``    12     2               tile row 1 copy, 0
+``u_core_reset.regional.copy[5].region_reg``    12     1,832           tile row 2 copy, 0
+``u_crossing_core_reset.sample_reg``            12     1,715           crossing, core side, first stage, 0
+``u_crossing_core_reset.rst_n_reg``             12     1,716           crossing, core side, second stage, 0
+``u_crossing_ring_reset.sample_reg``            15     34              crossing, ring side, first stage, 0
+``u_crossing_ring_reset.rst_n_reg``             15     20              crossing, ring side, second stage, 0
+``u_ring_reset.sample_reg``                     15     97              ring synchronizer, first stage, 0
+``u_ring_reset.rst_n_reg``                      15     98              ring synchronizer, second stage, 0
+``local_reset_reg`` of each tile                0, 4,  229, 1,100,     tile copy, 1
+                                                8      1,971, 2,842
+==============================================  =====  ==============  =================================
+
+Chain ``4r`` holds the tile copies of tile row ``r``, at the given positions
+for columns 0 to 3 (position 228 of tile chain 0, after the stage flop). The
+flop named ``u_act_in.rst_n_reg`` is the west copy of the core reset, named
+after the port that it drives, and not a register of ``u_act_in``. The
+crossing and ring synchronizers have no copies.
+
+The gate-level retention check measured the reset's delay on the routed
+netlists. The six copies of ``u_core_reset`` enter and leave reset three
+``clk`` edges after ``rst_n``, the second synchronizer stage two edges after
+it, and each tile's ``local_reset_reg`` four edges after it, so a tile's
+logic sees the reset from the fifth edge. Tiles drive no SRAM enable, and
+the fold stays in reset while ``rst_n`` is low, so the tile copies matter to
+the first functional cycles and not to the SRAMs' contents.
+
+Shift power with the gates is given in the run record of the ECO, section 7.
+The SRAMs' timing and power views charge the same energy at every clock
+edge whatever ``ce_in`` does, so the SRAMs' share of shift power is not
+modelled there.
 
 8 Power
 =======

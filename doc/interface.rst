@@ -314,3 +314,12 @@ hold the top's ``clk`` registers and chain 15 its ``ring_clk`` registers, so
 no chain mixes clocks. Each flip-flop of a chain inverts, because the kit's
 scan flip-flop has only an inverted output. The stage registers are the
 exception, since their output passes an inverter in the netlist.
+
+While ``scan_en`` is 1, the chip enable of each of the five SRAMs is held at
+0, so a scan load neither reads nor writes the line buffers or the gradient
+store. The write enables are not gated, because a macro does nothing without
+its chip enable. In functional mode ``scan_en`` is 0 and every SRAM sees the
+enables of the sequencer, the line buffers and the fold unchanged. A capture
+edge is a functional edge, so it accesses an SRAM whose enable register was
+loaded with 1. The pattern rules that keep the memories through a test are
+given in the integration notes, section 7.

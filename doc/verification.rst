@@ -35,6 +35,18 @@ A run is selected with ``+test=NAME`` and passes when its last line is
 ``BENCH PASS``. A watchdog ends a run that hangs with ``BENCH FAIL``. The
 eleven runs take about 7 s of simulation together.
 
+The locked bench holds ``scan_en`` at 0. The ECO of release 1.6, which holds
+the SRAM chip enables low in shift, has a second bench
+(``tests/wge_sram_hold_tb.sv``, top ``wge_sram_hold_tb``) in its sign-off
+configuration. Its run ``shift`` writes a result into the store, raises
+``scan_en`` while an accumulate pass, a readout and the first row of a
+further pass would use the SRAMs, and then checks through the ports that the
+store and the line buffers kept their contents. Its run ``functional`` makes
+the same sequence with ``scan_en`` at 0 and expects the changed contents, so
+the sequence is seen to reach the SRAMs. The bench fails in run ``shift`` on
+the RTL without the gates. The command counts it for mutants and coverage
+outside a release only.
+
 2 Runs
 ======
 
@@ -220,8 +232,9 @@ read only if the drain of a tile row has a gap. No port stimulus makes one.
 * A core reset clears the drain, the fold and the tiles together, and a
   reset lasts at least 27 ``clk`` cycles, so no drain resumes after it.
 
-The remaining stimulus, ``scan_en`` high, only opens clock gates of data
-registers and is outside functional mode.
+The remaining stimulus, ``scan_en`` high, is outside functional mode. It
+opens the clock gates of data registers and, from release 1.6 on, holds the
+SRAM chip enables low.
 
 5 Surviving mutants of the tile
 ===============================

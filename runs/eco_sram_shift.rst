@@ -137,3 +137,68 @@ the ECO's netlist with the synthesis of the patched RTL with ``scan_en`` at
 0. The mutant draw of the patched RTL holds three mutants of the new gates
 (an inverted gate, an inverted ``~scan_en`` and ``~scan_en`` stuck at 0), and
 the locked bench catches all three; the survivors are release 1.5's two.
+
+5 Project checks on the ECO's top
+---------------------------------
+
+The project checks read the ECO's top through ``CHECK_TOP`` (default
+``build/wge_top_eco``) and its patched RTL. On the candidate build every
+one passed: scan shift of the tile (4 chains, 943 cycles) and of the top
+(16 chains, 3,558 cycles), four-state, SLVT share, skew and flat timing at SS
+and FF, the floorplan targets on the placed top and on the ECO's final
+database (79 checks each), view insertion at both levels and three corners,
+the model comparison at SS and FF, the abstract and the twelve hand-off
+SDCs.
+
+6 Gate-level SRAM checks
+------------------------
+
+Three checks of the project's own simulate the routed top with its twelve
+tiles and the SRAM models in Verilator (``scripts/sram_scan.py``, targets
+``check-sram-shift``, ``check-sram-retention`` and ``check-sram-boundary``).
+The driver finds the enable and reset flops by tracing the netlist and
+cross-checks them with the chain lists.
+
+* Shift: random data through all 16 chains, with ``ce_in`` of each SRAM
+  watched at every rising ``clk`` edge while ``scan_en`` is 1, and each
+  chain's output and each enable flop's two values checked.
+* Retention: an overwrite pass on channel 5 and its readout, three loads of
+  random data under the rules of the integration notes (section 7.1), the
+  first two each followed by one capture pulse, the reset, and a second
+  readout that must equal the first.
+* Boundary: no SRAM access at the edge where ``scan_en`` falls, and after
+  the reset that follows, a pass command on the fourth ring edge, its first
+  stream beat and a readout taken as the interface specification says.
+
+Each was run on release 1.5's routed netlist and on the ECO's, with the
+results in the following table (per-SRAM counts in the order ``u_linebuf0``,
+``u_linebuf1``, ``u_store0``, ``u_store1``, ``u_store2``).
+
+=========  ===========  ======  ==============================================================
+Check      Netlist      Time    Verdict
+=========  ===========  ======  ==============================================================
+shift      release 1.5  477 s   FAIL, 8,914 shift edges with ``ce_in`` not low (1,807, 1,806, 1,806, 1,753, 1,742)
+shift      ECO          756 s   PASS, ``ce_in`` low at all 3,550 shift edges of 5 macros, 16 chains intact
+retention  release 1.5  508 s   FAIL, 54 of 54 words changed
+retention  ECO          832 s   PASS, 54 words of channel 5 kept through 3 loads, 2 captures and a reset
+boundary   release 1.5  490 s   FAIL, one access per SRAM at the last shift edge, 53 words wrong
+boundary   ECO          846 s   PASS, no access at 52 watched edges, first beat and readout taken after reset
+=========  ===========  ======  ==============================================================
+
+The ECO rows come from ``make check-sram-*`` on the candidate build with the
+committed files, three at a time beside other runs. The release 1.5 rows
+come from the same driver on build files of a few minutes earlier, which
+differed only in names and file formats. A boundary run on the ECO whose
+last load left the enables active failed with one access per SRAM at the
+first edge after ``scan_en`` falls, which is why the rules hold the enables
+at 0 in the last load too.
+
+Verilator is two-state and cannot read the kit's table models of
+``SDFHx1`` and ``ICGx1``, so the driver writes functional models of those two
+cells; every other cell is the kit's model without its timing block.
+Unknown values are therefore not seen. Icarus runs, which do see them, were
+made of the shift and boundary checks with an earlier version of the
+harness: shift FAIL on release 1.5 (12,026 edges, 2,456 s) and PASS on the
+ECO (2,023 s), boundary FAIL on release 1.5 and PASS on the ECO (about
+4,770 s each). The retention check was not run in Icarus (about 2.5 h a
+run).
