@@ -315,3 +315,15 @@ $(addprefix power-corner-,$(POWER_CORNERS)): power-corner-%: tile top-final
 	  --out build/signoff/wge_top_$* || status=$$?; echo $$status > build/signoff/wge_top_$*.status
 
 .PHONY: power-corners $(addprefix power-corner-,$(POWER_CORNERS))
+
+# ----------------------------------------------------------------------------
+# Shift power
+# ----------------------------------------------------------------------------
+
+# Power and static IR drop in mode shift at TT, from gate-level shift runs
+# with every clock gate open: the tile, release 1.5's top and the ECO's top,
+# each with its tiles (scripts/shift_power.py, about an hour)
+shift-power:
+	python3 scripts/shift_power.py all 2>&1 | tee build/shift_power.log
+
+.PHONY: shift-power

@@ -202,3 +202,48 @@ harness: shift FAIL on release 1.5 (12,026 edges, 2,456 s) and PASS on the
 ECO (2,023 s), boundary FAIL on release 1.5 and PASS on the ECO (about
 4,770 s each). The retention check was not run in Icarus (about 2.5 h a
 run).
+
+7 Shift power
+-------------
+
+Shift power was measured at TT (0.70 V) with ``clk`` at 10 ns, random scan
+data and every clock gate open (``make shift-power``,
+``scripts/shift_power.py``). The command's power check cannot take a shift
+run as its workload, since the workload must be a run of the locked bench,
+which holds ``scan_en`` at 0, and the command simulates each tile from its
+RTL, which has no chains. The project's script therefore runs gate-level
+shift simulations of the final netlists in Icarus and dumps a window of
+activity once the chains are full (the tile alone 1,000 cycles after 879;
+the top with its tiles 500 cycles after 1,890). OpenROAD then reads each
+level's extracted parasitics, the shift SDC and the activity, reports power
+and analyses the static drop fed at the block's supply pins, as the flow's
+final stage does. Each tile counts at the tile's own shift power. The
+script checks that every clock gate's output toggles at its input's rate
+and that every pin takes its activity from the simulation. The results are
+listed in the following table, where the cells are the standard cells of
+the level itself.
+
+===========================  ========  ========  =======================  ========  ========  ===============
+Design                       Total     Cells     Registers, logic, clock  Tiles     SRAMs     Drop VDD / VSS
+===========================  ========  ========  =======================  ========  ========  ===============
+Tile                         1.832 mW  1.832 mW  0.760, 0.785, 0.287 mW   none      none      0.034% / 0.034%
+Top with tiles, release 1.5  41.49 mW  2.509 mW  1.197, 0.571, 0.741 mW   21.99 mW  17.00 mW  0.537% / 0.529%
+Top with tiles, ECO          41.49 mW  2.509 mW  1.197, 0.571, 0.741 mW   21.99 mW  16.99 mW  0.537% / 0.529%
+===========================  ========  ========  =======================  ========  ========  ===============
+
+The top's totals, SRAM figures and drops are estimates. The SRAMs' views are
+typical only and charge the same energy at every clock edge whatever
+``ce_in`` does, so the SRAMs' share in shift is not modelled: it is 1.996 mW
+from their Liberty views (1.993 mW with the ECO) plus the 3.0 mW that the
+specification's limits add to each. The standard cells of the top change by
+-0.0002 mW (-0.01%) with the ECO. The ECO's effect lies in the SRAMs: their
+``ce_in`` pins toggle 50 to 53 million times a second in shift on release
+1.5 and not at all on the ECO. The inner tile ``u_tile_r1_c1`` read 1.838 mW
+in place against 1.832 mW alone. The drop is computed with the database's
+M8 and M9 resistances, which differ from those of the sign-off command, so
+it is not comparable with the sign-off figure; it lies well below the
+functional drop of 1.52%.
+
+Dynamic drop was not run, because the flow has no tool for it. Current
+density was not checked, because the kit's technology LEF states no current
+limits.
