@@ -20,6 +20,8 @@ and structure and budgets in the design specification.
 
 ``make handoff`` writes the files of the following table for each level into
 ``build/handoff/<level>/``, where ``<level>`` is ``wge_tile`` or ``wge_top``.
+From release 1.6 the top's files come from the database of the SRAM enable
+ECO (section 7.1), and the tile's are unchanged.
 
 ================================================  ==============================================================
 File                                              Contents
@@ -49,6 +51,15 @@ it.
 1.2 Builds
 ----------
 
+Release 1.6 (commit d6c6efa) is release 1.5 with the SRAM enable ECO on its
+routed top (section 7.1). Its build (record "Release 1.6 build: make
+signoff") rebuilt release 1.5's databases byte for byte and then the ECO.
+The ECO keeps every wire outside its 19 nets, and its figures equal release
+1.5's except those given in the run record "SRAM enable ECO on release
+1.5's routed top", section 4 (top and flat setup at SS +30.7 ps in place of
++30.9 ps, flat setup at FF +283.9 ps, hold at SS +25.7 ps, ten more cells).
+The figures below that do not name the ECO are therefore release 1.5's.
+
 The figures in these notes are those of release 1.5 (commit 970dd8f). Its
 build (record "Release 1.5 build: make signoff") reproduced the databases
 of the release 1.5 candidate (top attempt 13 on the tile of release 1.3,
@@ -65,6 +76,15 @@ The runs are listed in the following table.
 =====================================================  ============================================================
 Run                                                    Contents
 =====================================================  ============================================================
+release 1.6 build                                      ``make -j3 signoff`` in a clean clone of commit d6c6efa:
+                                                       release 1.5's levels, the ECO, the hand-off from the ECO's
+                                                       top, the three whole runs with ``--release`` and every
+                                                       project check on the ECO's top (record "Release 1.6
+                                                       build: make signoff")
+ECO candidate                                          the ECO on release 1.5's top, its whole run under
+                                                       ``--record``, the project checks and the SRAM checks on
+                                                       its top, and the shift power runs (run record "SRAM
+                                                       enable ECO on release 1.5's routed top")
 release 1.5 build                                      ``make -j3 signoff`` in a clean clone of commit 970dd8f:
                                                        both levels to GDS, the hand-off, the whole runs with
                                                        ``--release`` (``SIGNOFF PASS``, 28 checks for the tile
@@ -93,7 +113,7 @@ top attempt 1 of release 1.2                           the worst hop pairs from 
 =====================================================  ============================================================
 
 The releases, the builds that made them and their figures are given in
-Tuna-WGE release notes, sections 1 to 8.
+Tuna-WGE release notes, sections 1 to 9.
 
 2 Outline and abstract
 ======================

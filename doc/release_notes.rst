@@ -49,10 +49,17 @@ Release  Commit   Build                                       Verdict
                                                               and every project check passes;
                                                               clock targets missed as listed
                                                               in section 8.
+1.6      d6c6efa  release 1.6 build: ``make -j3 signoff`` in  Signed off. ``SIGNOFF PASS`` with
+                  a clean clone of commit d6c6efa             ``--release`` for the tile,
+                                                              release 1.5's top and the ECO's
+                                                              top, and every project check
+                                                              passes on the ECO's top; clock
+                                                              targets missed as listed in
+                                                              section 9.
 =======  =======  ==========================================  ==================================
 
-Release 1.5 is the current release. Releases 1.4, 1.3, 1.2 and 1.1 still
-build at their commits.
+Release 1.6 is the current release. Releases 1.5, 1.4, 1.3, 1.2 and 1.1
+still build at their commits.
 
 2 Release 1.1
 =============
@@ -480,3 +487,79 @@ them. Still missed: the top registers' spread, the edge pairs against the
 plan's 30 ps, the tile's hold buffers and flat hold at FF. Six tile ``clk``
 pins still see more slew than the specification's 40 ps (section 8.2),
 which no check holds.
+
+9 Release 1.6
+=============
+
+9.1 Change
+----------
+
+Release 1.6 is release 1.5 with one functional ECO on its routed top, which
+holds the chip enable of each of the five SRAMs low while ``scan_en`` is 1.
+In release 1.5 each enable came straight from a flop of chain 12 or 14, so
+every scan load read and wrote the SRAMs at random addresses, and the store
+and the line buffers were lost to any scan test. The tile does not change.
+
+The frozen RTL and scripts still rebuild release 1.5's databases first. The
+RTL change is the patch ``eco/sram_shift_hold.patch``, which ``make`` applies
+to a copy of ``rtl/`` under ``build/wge_top_eco/rtl``. Each memory wrapper
+gains a ``scan_en`` input and drives its macro with ``ce & ~scan_en``. The
+layout change is a scripted stage on release 1.5's final top
+(``flow/wge_top/eco_sram_shift.tcl``, ``eco_route_held.tcl``,
+``eco_splice.tcl``, ``eco_route.sh``). It adds an AND gate and an inverter
+in front of each ``ce_in``, fed by the nearest ``scan_en`` spine net, moves
+no cell, and routes the 19 changed nets with every other net's wiring held
+(run record "SRAM enable ECO on release 1.5's routed top"). The ECO has its
+own sign-off configuration, ``signoff/wge_top_eco.toml``, with the top's
+locked limits, a ``[frozen]`` table against release 1.5's routed top and its
+own goals. The top's hand-off views come from the ECO's database, and the
+project checks judge the ECO's top.
+
+9.2 Pattern rules
+-----------------
+
+A scan test that must keep the store and the line buffers holds the five
+enable flops at 0 in every load, the last included, captures with one
+``clk`` pulse, and ends with a load that also puts the reset synchronizers
+and their copies in reset, with ``rst_n`` held low from before ``scan_en``
+falls. The integration notes, section 7.1, give the flops' netlist names
+and chain positions. Against the plan, the enable flops carry other names in
+the netlist than in the RTL, the last load must hold the enables at 0 as
+well, and each tile's ``local_reset_reg`` is one more reset copy, which
+follows ``rst_n`` four edges late.
+
+9.3 Build and figures
+---------------------
+
+The ECO's candidate build gave ``SIGNOFF PASS`` under ``--record`` with the
+ECO's configuration, and commit d6c6efa carries its figures. ``make -j3
+signoff`` in a clean clone of that commit rebuilt release 1.5's databases
+and the ECO's candidate databases byte for byte, gave ``SIGNOFF PASS`` with
+``--release`` for the tile (28 checks), release 1.5's top (30) and the
+ECO's top (31), and passed the fifteen project checks on the ECO's top
+(record "Release 1.6 build: make signoff", 3 h 4 min). The main figures
+are listed in the following table against release 1.5's.
+
+======================================  ================  ================  =================
+Figure                                  Release 1.5       Release 1.6       Target
+======================================  ================  ================  =================
+Top setup SS / hold FF (whole run)      +30.9 / +15.5 ps  +30.7 / +15.5 ps  1.5's less 2 ps
+Flat setup SS / hold FF                 +30.9 / +8.7 ps   +30.7 / +8.7 ps   1.5's less 2 ps
+Cells added / moved, nets rerouted      .                 10 / 0, 19        10 / 0, 19
+Top with its tiles, TT (estimate)       178.3 mW          178.3 mW          184 mW
+Top drop at TT                          1.52%             1.52%             2%
+SRAM ``ce_in`` edges high in a shift    8,914             0                 0
+Store words kept through scan           0 of 54           54 of 54          all
+Shift power, top with tiles (estimate)  41.49 mW          41.49 mW          .
+======================================  ================  ================  =================
+
+The shift figures come from the gate-level SRAM checks and the shift power
+runs on both netlists (run record of the ECO, sections 6 and 7). The SRAMs'
+views charge every clock edge alike, so shift power does not show the
+accesses that the ECO removes. The clock figures, the hold buffers and the
+misses of release 1.5 are unchanged: the top registers' spread with the
+tile means (54.1 / 56.3 ps against 40 ps), the edge pairs against the
+plan's 30 ps (43.1 / 35.1 ps), the tile's 808 hold buffers against 700,
+flat hold at FF (+8.7 ps against +10 ps) and the specification's 40 ps slew
+at six tile ``clk`` pins (43.4 to 98.4 ps at SS). Dynamic drop and current
+density were not run.

@@ -112,3 +112,7 @@ release_1_4_build,wge_tile,3,6_final,27707,3641.4,73.008 x 86.400,0.581,23.8,0.0
 release_1_4_build,wge_top,3,6_final,29910,82370.8,490.752 x 285.120,0.590,32.1,0.0,7.0,release_1_4_build.rst,,0
 release_1_5_build,wge_tile,3,6_final,27707,3641.4,73.008 x 86.400,0.581,23.8,0.0,11.0,release_1_5_build.rst,,0
 release_1_5_build,wge_top,3,6_final,30815,82436.8,490.752 x 285.120,0.590,30.9,0.0,15.5,release_1_5_build.rst,,0
+eco_candidate,wge_top_eco,3,6_final,30825,82437.4,490.752 x 285.120,0.590,30.7,0.0,15.5,eco_sram_shift.rst,,0
+release_1_6_build,wge_tile,3,6_final,27707,3641.4,73.008 x 86.400,0.581,23.8,0.0,11.0,release_1_6_build.rst,,0
+release_1_6_build,wge_top,3,6_final,30815,82436.8,490.752 x 285.120,0.590,30.9,0.0,15.5,release_1_6_build.rst,,0
+release_1_6_build,wge_top_eco,3,6_final,30825,82437.4,490.752 x 285.120,0.590,30.7,0.0,15.5,release_1_6_build.rst,,0

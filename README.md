@@ -10,23 +10,27 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ![Routed top level](runs/wge_top_route.png)
 
-## Status: release 1.5 signed off
+## Status: release 1.6 signed off
 
-Release 1.5 is commit 970dd8f. It was built by `make -j3 signoff` in a
-clean clone of that commit with `build/` empty (record "Release 1.5 build:
-make signoff"), which gave `SIGNOFF PASS` at both levels with `--release`,
-passed every project check and exited with status 0 (2 h 18 min). Its
-databases equal those of top attempt 13 on the tile of release 1.3 (run
-record "Clock distribution of both levels for release 1.2", section 15).
-Releases 1.4 (3031bee), 1.3 (6d07cc8), 1.2 (a0ee4ab) and 1.1 (78b8b6e)
-still build at their commits.
+Release 1.6 is commit d6c6efa. It was built by `make -j3 signoff` in a
+clean clone of that commit with `build/` empty (record "Release 1.6 build:
+make signoff"), which gave `SIGNOFF PASS` with `--release` for the tile,
+for release 1.5's top and for the ECO's top, passed every project check on
+the ECO's top and exited with status 0 (3 h 4 min). Releases 1.5 (970dd8f),
+1.4 (3031bee), 1.3 (6d07cc8), 1.2 (a0ee4ab) and 1.1 (78b8b6e) still build
+at their commits, and `make` still rebuilds release 1.5's databases byte
+for byte before the ECO.
 
-Release 1.5 keeps the RTL and the tile of release 1.3. Against release 1.3
-it changes the top's clock leaves for power (release 1.4) and repairs hold
-in the top's routed repair round to a wider margin (Tuna-WGE release notes,
-sections 7 and 8). It meets the top's clock-cell target that release 1.3
-missed. It misses four clock targets and the specification's slew limit at
-six tile clock pins, marked below.
+Release 1.6 is release 1.5 with one functional ECO on its routed top: an
+AND gate in front of each SRAM's chip enable holds it low while `scan_en`
+is 1, so a scan load no longer reads or writes the store and the line
+buffers (run record "SRAM enable ECO on release 1.5's routed top"). The ECO
+adds ten cells, moves none and reroutes 19 nets, with every other net's
+wiring unchanged. A scan test that must keep the memories holds the five
+enable flops at 0 in every load, captures with one pulse and ends with a
+load that leaves the resets asserted (Tuna-WGE integration, section 7.1).
+The release misses four clock targets and the specification's slew limit
+at six tile clock pins, as release 1.5 did, marked below.
 
 The RTL is frozen as of commit cbb824d. An RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. Each
@@ -35,16 +39,20 @@ Tuna-WGE release notes.
 
 ## Targets and results
 
-The targets are listed against the results of release 1.5 in the following
-table, from the release 1.5 build unless the run column names another. SRAM
-paths and power rest on the SRAMs' typical-only views and are estimates.
+The targets are listed against the results of release 1.6 in the following
+table, from the release 1.6 build unless the run column names another. The
+top's figures are those of the ECO's top, which the hand-off and the project
+checks take. SRAM paths and power rest on the SRAMs' typical-only views and
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run |
-| Top sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with `--release` | top whole run |
-| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps; +10 ps for top and flat | tile +23.8 ps, top +30.9 ps, flat +30.9 ps (flat at FF +283.2 ps) | whole runs, `make check-flat` |
-| Hold at every corner | slack >= 0; flat at FF +10 ps | tile +11.0 ps, top +15.5 ps (at FF, `u_grad_entry.entry_data[104]_reg` to `u_grad_entry.skew[2].u_data.stage[0].value[8]_reg`), flat +8.7 ps at FF (**miss**, a scan link inside the four innermost tiles; every top path +10.96 ps or more) and +25.5 ps at SS | same |
+| Top sign-off (every check), release 1.5's top and the ECO's | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks each with `--release` | top and ECO whole runs |
+| ECO against release 1.5's routed top | `[frozen]` ports, pins, pin order, outline, clock tree, placement; at most 10 cells added, none moved, at most 19 nets rerouted; top and flat timing at least release 1.5's less 2 ps | pass: 10 cells added, 0 moved, 0 removed, 19 nets rerouted; top setup +30.7 ps (at least +28.9), hold +15.5 ps (+13.5), flat setup +30.7 ps (+28.9), flat hold at FF +8.7 ps (+6.7) | ECO whole run (`frozen`, `goals`), `make check-flat` |
+| SRAM enables in scan shift | no SRAM access while `scan_en` is 1; contents kept through loads and captures under the pattern rules; no access at the edge where `scan_en` falls | pass on the ECO's netlist, fail on release 1.5's (run record of the ECO, section 6) | `make check-sram-shift check-sram-retention check-sram-boundary` |
+| Core clock, setup at SS with OCV | slack >= 0 at 1111 ps; +10 ps for top and flat | tile +23.8 ps, top +30.7 ps, flat +30.7 ps (flat at FF +283.9 ps) | whole runs, `make check-flat` |
+| Hold at every corner | slack >= 0; flat at FF +10 ps | tile +11.0 ps, top +15.5 ps (at FF, `u_grad_entry.entry_data[104]_reg` to `u_grad_entry.skew[2].u_data.stage[0].value[8]_reg`), flat +8.7 ps at FF (**miss**, a scan link inside the four innermost tiles; every top path +10.96 ps or more) and +25.7 ps at SS | same |
 | Clock skew across tiles and top | 100 ps; target 80 ps | 73.4 ps at SS, 61.3 ps at FF | `make check-skew` |
 | Tile tree: one tile's spread at SS, mean insertion at SS, tree cells at TT | 40 ps, 230 ps, 2.0 mW | 32.7 ps (worst tile, flat), 214.0 ps, 377 cells 1.71 mW | `make check-skew`, tile views, tile power report |
 | Top registers with each tile's mean, spread | 40 ps at SS and FF | 54.1 ps at SS, 56.3 ps at FF (**miss**; the top's registers alone 48.6 / 56.3 ps) | `make check-skew` |
@@ -54,7 +62,7 @@ paths and power rest on the SRAMs' typical-only views and are estimates.
 | Hold buffers | tile 700, top 3,000 | tile 808 (**miss**), top 2,883 | power reports (instance names) |
 | Clock cells of the top at TT | 4.0 mW | 994 cells, 3.98 mW, 286 of them balancing delay cells | top power report |
 | Power at TT, workload | tile 12.0 mW; top with its tiles 184 mW | tile 11.59 mW; top with its tiles 178.3 mW (estimate) | whole runs |
-| Power and static IR drop at SS and FF | IR drop: top 2%, tile 1% (shares of the 3%) | power: tile 9.21 / 15.19 mW, top with its tiles 147.5 / 224.9 mW (estimates); top drop 1.55% / 1.63% on the worse rail, tile 0.29% / 0.31% | the command's power and IR checks at SS and FF on attempt 13's databases, equal to the build's (record "Release 1.5 build: make signoff", section 5) |
+| Power and static IR drop at SS and FF | IR drop: top 2%, tile 1% (shares of the 3%) | power: tile 9.21 / 15.19 mW, top with its tiles 147.5 / 224.9 mW (estimates); top drop 1.55% / 1.63% on the worse rail, tile 0.29% / 0.31% | the command's power and IR checks at SS and FF on release 1.5's databases (record "Release 1.5 build: make signoff", section 5); not run again on the ECO, whose power at TT is release 1.5's to 0.01 mW |
 | Scan shift through every chain, top | shift out after the chain length | pass: 16 chains, 3,558 shift cycles | `make check-scan-top` |
 | Scan shift through every chain, tile | shift out after the chain length | pass: 4 chains, 943 shift cycles | `make check-scan-tile` |
 | Timing views against their databases | clock insertion within 2 ps; interfaces within 5 ps | pass at both levels, three corners; every interface within 5 ps at SS and FF | `make check-view-insertion check-model-compare` |
@@ -65,7 +73,7 @@ paths and power rest on the SRAMs' typical-only views and are estimates.
 | Top outline | at most 141,000 um2 | 490.752 x 285.12 um, 139,923 um2 | top whole run (`goals`) |
 | Port skew / clock slew at the top | 55.6 ps / 60 ps | 28.3 ps / 36.8 ps | top whole run |
 | Tile size | 52,000 cells | 27,707 placed cells without fill (956 of them taps) | tile `6_final` |
-| Top size (own cells) | 30,000 | 18,872 at synthesis; 30,798 placed without fill; with the twelve tiles 363,282 placed, against the first estimate of 327,000 (specification, section 1) | top synthesis and `6_final` |
+| Top size (own cells) | 30,000 | 18,872 at synthesis (18,800 for the patched RTL); 30,808 placed without fill; with the twelve tiles 363,292 placed, against the first estimate of 327,000 (specification, section 1) | top synthesis and `6_final` |
 | Pass time, 56 x 56 | 3,291 cycles | 3,281 cycles | bench `+test=workload` |
 | Coverage | 90% lines and branches | pass | `signoff --only coverage` (in CI) |
 | Bench and mutants | all pass | pass (survivors and their tests in Tuna-WGE verification, sections 4 and 5) | whole runs, CI |
@@ -102,7 +110,15 @@ The misses marked above stay open, with their causes in the run record
   side.
 - The tile's timing views keep `write_timing_model`'s form, and flat timing
   of both netlists judges the hop (Tuna-WGE integration, section 9).
-- Shift power, dynamic drop and current density were not run, and the kit's
+- Shift power at TT was measured with a gate-level shift run of the
+  project's own, since the command's power check takes only a run of the
+  locked bench (run record of the ECO, section 7): 41.49 mW for the top
+  with its tiles on release 1.5 and on the ECO, an estimate, because the
+  SRAM views charge every clock edge alike, so the accesses that the ECO
+  removes do not show. The gate-level SRAM checks run in Verilator, which
+  is two-state; only the shift and boundary checks also ran in Icarus, with
+  an earlier version of their harness.
+- Dynamic drop and current density were not run, and the kit's
   technology LEF gives no current density limit. SRAM power is an estimate
   at every corner.
 
@@ -115,15 +131,17 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (14.9 min from a clean clone at commit ae31441) |
+| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top, `lock,design,bench,coverage` on the tile and `lock,design,bench` on the ECO's configuration (on the patched copy of the RTL), the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (14.4 min from a clean clone at commit c815d9a, beside a release build) |
 | `make model-test` | reference model against hand-worked cases and numpy vectors |
 | `make lanes` | tile synthesis at one, two and three lanes |
 | `make tile` | tile to GDS, LEF and timing views |
-| `make top-final` | top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the clock alignment and the repair round on the routed database, the Vt swap, fill and extraction |
-| `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
-| `make -j3 signoff` | every level from the committed files, the command's whole runs with `--release` (figures compared with `runs/signoff.csv`), and the project checks beside the top's run; it fails at the end if any run or check missed (2 h 18 min from a clean clone at commit 970dd8f, exit status 0) |
+| `make top-final` | release 1.5's top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the clock alignment and the repair round on the routed database, the Vt swap, fill and extraction |
+| `make eco-final` | the SRAM enable ECO on release 1.5's final top, into `build/wge_top_eco/`: the patched RTL and its synthesis, the gates placed beside the SRAM pins, the changed nets routed with every other wire held, fill, extraction and GDS |
+| `make handoff` | the hand-off of both levels in `build/handoff/` (list below); the top's comes from the ECO's database |
+| `make -j3 signoff` | every level from the committed files, release 1.5's top and then the ECO on it, the command's whole runs with `--release` for the tile, release 1.5's top and the ECO's top (figures compared with `runs/signoff.csv`), and the project checks on the ECO's top; it fails at the end if any run or check missed (3 h 4 min from a clean clone at commit d6c6efa, exit status 0) |
 | `make -j2 power-corners` | the command's power and IR checks alone at SS and FF on the routed databases, each tile counted at its own power at that corner |
-| `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-view-insertion check-model-compare check-abstract check-handoff-sdc` | the project's own checks |
+| `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-top-floorplan check-view-insertion check-model-compare check-abstract check-handoff-sdc check-sram-shift check-sram-retention check-sram-boundary` | the project's own checks, on the ECO's top (`CHECK_TOP=build/wge_top` and `CHECK_RTL=rtl` give release 1.5's; `SRAM_NETLIST` names the netlist of the three SRAM checks) |
+| `make shift-power` | power and static drop in mode `shift` at TT for the tile, release 1.5's top and the ECO's top (about an hour) |
 
 Build output goes to `build/`, which can be a link to a scratch folder. The
 flow is restartable by stage: each rule names its committed inputs through a
