@@ -9,7 +9,7 @@ Tuna-WGE verification
 1 Testbench
 ===========
 
-The top level is verified by one self-checking testbench (``tb/wge_top_tb.sv``,
+The top level is verified by a self-checking testbench (``tb/wge_top_tb.sv``,
 top ``wge_top_tb``) written from the interface specification. It drives the
 activation, gradient and readout streams and the register ring at their ports,
 and it compares every readout word with the bit-exact reference model
