@@ -772,9 +772,13 @@ marked.
 10 Open items
 =============
 
-Release 1.5 gives ``SIGNOFF PASS`` at both levels with ``--release`` (28
-checks for the tile, 30 for the top), and every project check passes
-(record "Release 1.5 build: make signoff"). ``signoff/pending`` is empty.
+Release 1.6 gives ``SIGNOFF PASS`` at both levels with ``--release`` (28
+checks for the tile, 30 for each top), but it is not signed off, because
+``make check-skew`` fails on it. Six tile ``clk`` pins take 43.4 to 98.4 ps
+of slew at SS and 40.2 to 96.0 ps at FF, against the 40 ps of the
+specification, section 8.2 (section 4.1). That miss stands in
+``signoff/pending``, and every other project check passes (record "Release
+1.6 build: make signoff").
 The release's clock figures are set against the clock targets of the job
 that redesigned both trees (Tuna-WGE release notes, section 5) in the
 following table.

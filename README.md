@@ -10,13 +10,16 @@ hierarchical hard macro on ASAP7 at 900 MHz: twelve identical hardened tiles
 
 ![Routed top level](runs/wge_top_route.png)
 
-## Status: release 1.6 signed off
+## Status: release 1.6 not signed off
 
 Release 1.6 is commit d6c6efa. It was built by `make -j3 signoff` in a
 clean clone of that commit with `build/` empty (record "Release 1.6 build:
 make signoff"), which gave `SIGNOFF PASS` with `--release` for the tile,
 for release 1.5's top and for the ECO's top, passed every project check on
-the ECO's top and exited with status 0 (3 h 4 min). Releases 1.5 (970dd8f),
+the ECO's top and exited with status 0 (3 h 4 min). `make check-skew` has
+since gained a verdict on the slew at every tile `clk` pin, and it fails on
+release 1.6 at six pins (43.4 to 98.4 ps at SS against 40 ps), so release
+1.6 is not signed off. The miss stands in `signoff/pending`. Releases 1.5 (970dd8f),
 1.4 (3031bee), 1.3 (6d07cc8), 1.2 (a0ee4ab) and 1.1 (78b8b6e) still build
 at their commits, and `make` still rebuilds release 1.5's databases byte
 for byte before the ECO.
@@ -39,8 +42,7 @@ timing copies, only a clock repeater in every tile feeding its inner
 neighbour together with the tile's first clock buffers at its pin came
 within 40 ps. That is a tile change with a rebuild of every level, not
 started, so release 1.6 stays the release (run record "Tile clock edges:
-trials on release 1.6's top"). `make check-skew` now holds the slew at every tile
-`clk` pin, so the project checks of `make signoff` fail on that listed miss.
+trials on release 1.6's top").
 
 The RTL is frozen as of commit cbb824d. An RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. Each
