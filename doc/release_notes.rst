@@ -49,11 +49,15 @@ Release  Commit   Build                                       Verdict
                                                               and every project check passes;
                                                               clock targets missed as listed
                                                               in section 8.
-1.6      d6c6efa  release 1.6 build: ``make -j3 signoff`` in  Signed off. ``SIGNOFF PASS`` with
-                  a clean clone of commit d6c6efa             ``--release`` for the tile,
+1.6      d6c6efa  release 1.6 build: ``make -j3 signoff`` in  Not signed off. ``SIGNOFF PASS``
+                  a clean clone of commit d6c6efa             with ``--release`` for the tile,
                                                               release 1.5's top and the ECO's
-                                                              top, and every project check
-                                                              passes on the ECO's top; clock
+                                                              top, and every project check of
+                                                              the build passed on the ECO's
+                                                              top. ``make check-skew`` has
+                                                              since gained the slew verdict at
+                                                              the tile ``clk`` pins and fails
+                                                              at six pins (section 10); clock
                                                               targets missed as listed in
                                                               section 9.
 =======  =======  ==========================================  ==================================
