@@ -7,10 +7,9 @@
 CHECKS := build/checks
 STA    ?= sta -no_init -exit -threads 4
 
-# The checks judge the released top, which is the ECO's. CHECK_TOP=build/wge_top
-# and CHECK_RTL=rtl judge release 1.5's.
-export CHECK_TOP ?= $(ECO)
-CHECK_RTL        ?= $(ECO_RTL)
+# CHECK_TOP and CHECK_RTL can name another top's build folder and RTL
+export CHECK_TOP ?= $(TOP)
+CHECK_RTL        ?= $(RTL_DIR)
 
 # A dry run of flat timing can name another top netlist and FLAT_TOP_SPEF=none
 FLAT_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v

@@ -17,7 +17,7 @@ FLOW_HOME  = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_MODELS = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
 TOP        = "build/wge_top"
 TILE       = "build/wge_tile"
-ECO        = "build/wge_top_eco"
+TOP        = "build/wge_top"
 
 TESTS = ["shift", "retention", "boundary"]
 
@@ -507,7 +507,7 @@ def main():
     global test_name
     parser = argparse.ArgumentParser()
     parser.add_argument("test", choices=TESTS)
-    parser.add_argument("--netlist", default=os.path.join(ECO, "6_final.v"), help="routed top netlist")
+    parser.add_argument("--netlist", default=os.path.join(TOP, "6_final.v"), help="routed top netlist")
     parser.add_argument("--chains", default=os.path.join(TOP, "scan_chains.txt"), help="top chain listing")
     parser.add_argument("--tile-netlist", default=os.path.join(TILE, "6_final.v"))
     parser.add_argument("--tile-chains", default=os.path.join(TILE, "scan_chains.txt"))

@@ -154,18 +154,16 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top, `lock,design,bench,coverage` on the tile and `lock,design,bench` on the ECO's configuration (on the patched copy of the RTL), the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (14.4 min from a clean clone at commit c815d9a, beside a release build) |
+| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels |
 | `make model-test` | reference model against hand-worked cases and numpy vectors |
 | `make lanes` | tile synthesis at one, two and three lanes |
 | `make tile` | tile to GDS, LEF and timing views |
-| `make top-final` | release 1.5's top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the clock alignment and the repair round on the routed database, the Vt swap, fill and extraction |
-| `make eco-final` | the SRAM enable ECO on release 1.5's final top, into `build/wge_top_eco/`: the patched RTL and its synthesis, the gates placed beside the SRAM pins, the changed nets routed with every other wire held, fill, extraction and GDS |
-| `make handoff` | the hand-off of both levels in `build/handoff/` (list below); the top's comes from the ECO's database |
+| `make top-final` | the top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the clock alignment and the repair round on the routed database, the Vt swap, fill and extraction |
+| `make handoff` | the hand-off of both levels in `build/handoff/` (list below) |
 | `make -j3 signoff` | every level from the committed files, release 1.5's top and then the ECO on it, the command's whole runs with `--release` for the tile, release 1.5's top and the ECO's top (figures compared with `runs/signoff.csv`), and the project checks on the ECO's top; it fails at the end if any run or check missed (3 h 4 min from a clean clone at commit d6c6efa, exit status 0; `check-skew` has since gained the slew verdict, which fails on release 1.6's top, so the target now fails at its end, which was not run again) |
-| `make -j2 power-corners` | the command's power and IR checks alone at SS and FF on the routed databases, each tile counted at its own power at that corner (`power-corners-eco` on the ECO's top) |
-| `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-top-floorplan check-view-insertion check-model-compare check-abstract check-handoff-sdc check-sram-shift check-sram-retention check-sram-boundary` | the project's own checks, on the ECO's top (`CHECK_TOP=build/wge_top` and `CHECK_RTL=rtl` give release 1.5's; `SRAM_NETLIST` names the netlist of the three SRAM checks) |
-| `make clock-trials` | the tile clock edge trials on the ECO's top: the long tile clock nets rerouted on M6 in scratch builds, timing copies with a repeater or a pin buffer, and their flat clock timing, summarised in `runs/clock_trials.txt` |
-| `make shift-power` | power and static drop in mode `shift` at TT for the tile, release 1.5's top and the ECO's top (about an hour) |
+| `make -j2 power-corners` | the command's power and IR checks alone at SS and FF on the routed databases, each tile counted at its own power at that corner |
+| `make check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-top-floorplan check-view-insertion check-model-compare check-abstract check-handoff-sdc check-sram-shift check-sram-retention check-sram-boundary` | the project's own checks (`CHECK_TOP` and `CHECK_RTL` name another top's build folder and RTL, `SRAM_NETLIST` the netlist of the three SRAM checks) |
+| `make shift-power` | power and static drop in mode `shift` at TT for the tile and the top (about an hour) |
 
 Build output goes to `build/`, which can be a link to a scratch folder. The
 flow is restartable by stage: each rule names its committed inputs through a
