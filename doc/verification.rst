@@ -35,17 +35,34 @@ A run is selected with ``+test=NAME`` and passes when its last line is
 ``BENCH PASS``. A watchdog ends a run that hangs with ``BENCH FAIL``. The
 eleven runs take about 7 s of simulation together.
 
-The locked bench holds ``scan_en`` at 0. The ECO of release 1.6, which holds
-the SRAM chip enables low in shift, has a second bench
-(``tests/wge_sram_hold_tb.sv``, top ``wge_sram_hold_tb``) in its sign-off
-configuration. Its run ``shift`` writes a result into the store, raises
-``scan_en`` while an accumulate pass, a readout and the first row of a
-further pass would use the SRAMs, and then checks through the ports that the
-store and the line buffers kept their contents. Its run ``functional`` makes
-the same sequence with ``scan_en`` at 0 and expects the changed contents, so
-the sequence is seen to reach the SRAMs. The bench fails in run ``shift`` on
-the RTL without the gates. The command counts it for mutants and coverage
+Two benches of the project's own stand beside the locked bench in the top's
+sign-off configuration. The command counts them for mutants and coverage
 outside a release only.
+
+The locked bench holds ``scan_en`` at 0. The SRAM hold bench
+(``tests/wge_sram_hold_tb.sv``, top ``wge_sram_hold_tb``) checks the gates
+that hold the SRAM chip enables low in shift. Its run ``shift`` writes a
+result into the store, raises ``scan_en`` while an accumulate pass, a
+readout and the first row of a further pass would use the SRAMs, and then
+checks through the ports that the store and the line buffers kept their
+contents. Its run ``functional`` makes the same sequence with ``scan_en`` at
+0 and expects the changed contents, so the sequence is seen to reach the
+SRAMs. The bench fails in run ``shift`` on the RTL without the gates.
+
+The reset bench (``tests/wge_reset_cmd_tb.sv``, top ``wge_reset_cmd_tb``,
+run ``edges``) writes ``CMD`` at the first, second and third rising
+``ring_clk`` edge after ``rst_n`` falls, with the core already in reset, at
+four phases of the fall and with the command crossing's toggles at 0 and at
+1. A write answered 1 must run exactly once: ``STATUS`` shows it waiting (bit
+18) during the reset, every beat of its plane is taken after the reset,
+``STATUS`` counts one pass, the readout matches the model and no further beat
+is taken. A write answered 0 must leave nothing waiting, and a write at the
+fourth edge must be refused. The bench also writes at the first and second
+edges after ``ring_rst_n`` falls, with ``rst_n`` high, where the command must
+either run to its end once or never start. The bench fails on the RTL of
+release 1.6, where each write at the first two edges after ``rst_n`` falls is
+answered 1 and never runs (run record "CMD writes answered as the core enters
+reset").
 
 2 Runs
 ======
