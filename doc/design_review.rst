@@ -38,7 +38,8 @@ R5     The combine's use of the loop adder meets    serious   The first gradient
 R6     A reset of one domain alone starts a         serious   Either reset resets both ends of every         ``core_reset``, ``ring_reset``
        cleared command or replays the last one                crossing, each through its own synchronizer.   in mid-handshake and mid-pass
                                                               Held data has no reset. Reset pulses last at
-                                                              least three ring cycles.
+                                                              least three ring cycles. Both clocks run
+                                                              while either reset is low.
 R7     An odd width needs W + 1 line buffer         serious   The odd last pixel of each row is kept in a    ``wide``: widths 1, 7, 511;
        accesses in W cycles                                   register beside each buffer.                   ``small``: 7 by 7
 R8     A registered ``rd_tready`` repeats a word    minor     ``rd_tready`` drives only the load enables     ``backpressure``: toggling every
@@ -68,10 +69,13 @@ S1     The top's IR-drop analysis carries no        serious   Each tile instance
        current for the twelve tiles, because a                of the tile's own workload run, drawn at its    (after the tile's whole run)
        timing view has no power data                          M6 supply pins. This is the sign-off
                                                               command's default for a hardened block.
-S2     A command written while another waits is     serious   One command can wait. A ``CMD`` write is        ``commands``, ``core_reset``
-       lost or overwrites it, yet is answered;                answered with an accepted bit, and is refused
-       a write just after ``rst_n`` rises is lost             while the crossing is full or in reset. A
-                                                              refused write changes nothing.
+S2     A command written while another waits is     serious   One command can wait. A ``CMD`` write is        ``commands``, ``core_reset``;
+       lost or overwrites it, yet is answered;                answered with an accepted bit, and is refused   bench ``wge_reset_cmd_tb``
+       a write just after ``rst_n`` rises is lost;            while the crossing is full or in reset. A       (``edges``): writes at the first,
+       a write at the first or second ring edge               refused write changes nothing. On a core        second and third ring edges
+       after ``rst_n`` falls is answered 1 with               reset alone the ring end keeps a command that   after ``rst_n`` falls
+       the core in reset, then dropped                        it answered after the reset fell, and the
+                                                              core runs it once out of reset.
 S3     A ring reset just after a completion         serious   Completion is a count. The core sends its       ``ring_reset``: a reset within a
        cancels the status transfer, and the                   full status after every reset of the crossing   few ns of a pass completing
        completion is never seen                               and whenever it differs from the last

@@ -483,9 +483,12 @@ The check counts these pairs beside its verdict.
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is sampled
 by two flip-flops in its own domain and used as a synchronous reset, so a
 reset acts only while its clock runs. A pulse must last at least three
-``ring_clk`` cycles (30 ns). Either reset resets both ends of the command and
-status crossings, each end through a synchronizer in its domain. The sequence
-is given in section 8 of the interface specification.
+``ring_clk`` cycles (30 ns). Either clock may be stopped, but both must run
+while either reset is low, because a reset of one domain with the other
+domain's clock stopped can start the last command again. Either reset resets
+both ends of the command and status crossings, each end through a
+synchronizer in its domain. The sequence is given in section 8 of the
+interface specification.
 
 ==============  ======================================  ======================================
 Reset           Enters reset after the fall, by         Leaves reset after the rise, at
@@ -495,8 +498,12 @@ Reset           Enters reset after the fall, by         Leaves reset after the r
 ==============  ======================================  ======================================
 
 A core reset alone holds ``act_tready``, ``grad_tready`` and ``rd_tvalid``
-low, abandons the current pass, its fold and any readout, drops a waiting
-command and clears the status counts and flags. The store keeps its contents,
+low, abandons the current pass, its fold and any readout, drops a command that
+was waiting when ``rst_n`` fell and clears the status counts and flags. The
+stream masters are reset with ``rst_n`` and hold ``tvalid`` low while it is
+low. A ``CMD`` write that the ring answers with 1 at the first or second
+rising ``ring_clk`` edge after ``rst_n`` falls is kept, and the core runs it
+once it leaves reset (interface specification, section 8.1). The store keeps its contents,
 except the words of a fold that was cut short. The ring keeps forwarding and
 answering packets.
 
@@ -511,9 +518,10 @@ The first transfers permitted are the following.
   than the fourth rising ``ring_clk`` edge, and that packet is answered
   (finding S4 of the design review, bench run ``ring_reset``). The rule
   assumes that ``ring_rst_n`` rises at all four nodes together.
-* After ``rst_n`` rises, a ``CMD`` write is refused (response data 0) for up
-  to three ``ring_clk`` cycles and accepted from the fourth rising edge on,
-  so the master repeats a refused write. No stream beat is accepted before
+* After ``rst_n`` rises, a ``CMD`` write is refused (response data 0) up to
+  the second rising ``ring_clk`` edge and accepted from the third on, or the
+  fourth with synchronizer uncertainty, so the master repeats a refused
+  write. No stream beat is accepted before
   the core takes the first command.
 
 The four engines of the chip share one ring. The obligations of the ring

@@ -55,6 +55,8 @@ Port                   Dir   Width  Clock       Function
 ``scan_out``           out   16     both        scan chain outputs
 =====================  ====  =====  ==========  ==========================================
 
+``clk`` may run at any frequency from that of ``ring_clk`` up to 900 MHz.
+
 The three streams follow AXI4-Stream. A beat transfers in a cycle in which
 both valid and ready are high. ``act_tready`` and ``grad_tready`` come from
 registers. ``rd_tready`` drives only the load enables of the readout output
@@ -121,7 +123,8 @@ The engine consumes the two streams in a fixed relation. Gradient position
 stream runs ``W + 1`` positions behind the activation stream. The engine
 accepts nothing on either stream before the pass command has started, and
 accepts no beat of a later plane before that plane's command has started. A
-pass takes ``H * W + W + 1`` cycles when neither stream stalls.
+pass takes at most ``H * W + W + 1`` cycles, from its first activation beat to
+its last gradient beat, when neither stream stalls.
 
 A stream that stalls delays the pass and changes no result. A ``tlast`` that
 is missing on the last beat, or set on another beat, sets a sticky error flag
@@ -155,11 +158,14 @@ is idle. Commands run in the order received, with the following rules.
 * A readout starts only after every earlier pass has folded into the store.
   The store is therefore never written by a fold and read by a readout at the
   same time, and a readout returns the values of all earlier passes.
-* A pass cannot complete its last position, and therefore its input streams
-  stop one beat short of the end, until the previous pass has folded and no
-  earlier readout is waiting or running. Its earlier beats may flow.
-* A pass receives its first gradient beat no earlier than 16 clk cycles after
-  the previous pass took its last position. For W of 15 or more this rule
+* A pass cannot complete its last position until the previous pass has
+  folded and no earlier readout is waiting or running. Until then its
+  activation stream stops one beat short of its end and its gradient stream
+  up to ``max(1, W - 3)`` beats short, because the sequencer holds the slot of
+  the last activation pixel, ``W + 1`` slots ahead of the last position. Its
+  earlier beats may flow.
+* A pass receives its first gradient beat no earlier than 16 ``clk`` cycles
+  after the previous pass's last gradient beat. For W of 15 or more this rule
   never delays a pass, because the first W + 1 activation beats come first.
 * A readout command that arrives while an earlier readout is waiting or running
   waits in the command crossing, so the next command behind it is refused
@@ -255,12 +261,35 @@ Bits     Field
          status crossing; bits 17:0 and 19 are 0 while it is clear
 =======  ==================================================================
 
+Bit 18 is formed at the ring end, while bit 19 and the counts arrive later
+through the status crossing. Bits 18 and 19 can both read 0 for up to five
+``ring_clk`` cycles after the core takes a command (for one or two when no
+earlier status update is crossing), so completion is read from the counts.
+
+The first ``STATUS`` read that shows an event is listed in the following
+table, as the rising edge of ``ring_clk`` after the event at which the read
+is sampled, for ``clk`` at 900 MHz. The bounds follow from the register
+stages of the two crossings. Each synchronizer that resolves one cycle late
+adds one edge.
+
+=============================================  ==========================================
+Event                                          First read that shows it
+=============================================  ==========================================
+``CMD`` write to an idle core (bit 18 clear)   third edge after the write's edge
+change of the core's status, such as a         fourth or fifth edge, or up to the eighth
+completed readout                              when an earlier update is still crossing
+a pass's fold ends, within 88 ``clk`` cycles   as a change of the core's status
+of its last gradient beat
+either reset rises (bit 31 set)                sixth edge
+=============================================  ==========================================
+
 8 Resets
 ========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low. Each is
 synchronized in its own domain by two flip-flops and used as a synchronous
 reset. A reset pulse must last at least three ``ring_clk`` cycles (30 ns).
+Either clock may be stopped, but both must run while either reset is low.
 Every command or status crossing is reset at both ends by either reset, each
 end through its own synchronizer, and the data that it holds has no reset.
 
@@ -269,15 +298,27 @@ end through its own synchronizer, and the data that it holds has no reset.
 
 The core enters reset by the fourth rising edge of ``clk`` after ``rst_n``
 falls, and stays in reset until the fourth rising edge of ``clk`` after it
-rises (two synchronizer stages and a copy of the reset in each region). ``act_tready``, ``grad_tready`` and
-``rd_tvalid`` are low. The current pass, its fold and any readout are
-abandoned, the command waiting in the crossing is dropped, and the status
-counts and error flags are cleared. Store and line buffer contents are kept,
-but the store words of a fold that was cut short are undefined. The ring keeps
-forwarding packets. A ``CMD`` write is refused while the crossing's ring end is
-in reset (up to three ``ring_clk`` cycles after ``rst_n`` rises), and is
-accepted after that. ``STATUS`` reads valid again once the reset core has sent
-its status.
+rises (two synchronizer stages and a copy of the reset in each region).
+``act_tready``, ``grad_tready`` and ``rd_tvalid`` are low. The stream masters
+are reset with ``rst_n`` and hold ``tvalid`` low while it is low. The current
+pass, its fold and any readout are abandoned, a command that was waiting in
+the crossing when ``rst_n`` fell is dropped, and the status counts and error
+flags are cleared. Store and line buffer contents are kept, but the store
+words of a fold that was cut short are undefined. The ring keeps forwarding
+packets.
+
+The crossing's ring end learns of the reset through its own synchronizer. It
+refuses ``CMD`` writes from the third rising edge of ``ring_clk`` after
+``rst_n`` falls, and accepts them again from the third rising edge after
+``rst_n`` rises. A write at the first or second edge after the fall is
+answered before the ring end can know of the reset, while the core may
+already be in reset. If it is accepted, the ring end keeps the command
+through the reset (``STATUS`` bit 18 is 1), and the core takes it and runs
+it once it leaves reset. With one cycle of synchronizer uncertainty the ring
+end refuses from the fourth edge and keeps a write of the second or third
+edge, and a write answered 1 at the first edge is then dropped as a waiting
+command. ``STATUS`` reads valid again once the reset core
+has sent its status (section 7.2).
 
 8.2 Ring reset alone
 --------------------
@@ -291,6 +332,13 @@ starts, and no command is started twice. A pass, fold or readout that the core
 has already started continues to its end, and its streams keep flowing. After
 the reset the core sends its full status again, so ``STATUS`` shows every fold
 and readout that completed, including one that completed during the reset.
+``CMD`` and ``STATUS`` do not show whether a command that was waiting when the
+ring reset began was dropped or started. The master learns it from that
+command's streams. A ``CMD`` write at the first or second rising edge of
+``ring_clk`` after ``ring_rst_n`` falls reaches a node that is not yet in reset
+and is answered, and the reset then drops it as a waiting command. With
+``clk`` much slower than 900 MHz the core may take it first, and it then runs
+to its end.
 
 8.3 First access after a reset
 ------------------------------

@@ -119,7 +119,9 @@ and no earlier readout is waiting or running. It issues the first gradient
 position of a pass no earlier than 16 cycles after the last position of the
 previous one, so that the combine has finished with the loop's adder. A
 readout starts only after every earlier pass has folded. A 56 by 56 workload
-never waits on either rule.
+never waits on either rule. A readout between two passes delays the second by
+the time its command takes to cross, about 40 ``clk`` cycles, because that
+command can enter the crossing only once the readout has been taken.
 
 3.6 Fill and drain budget
 -------------------------
@@ -195,7 +197,11 @@ The two clocks are asynchronous. Commands cross from the ring domain to the
 core by a toggle handshake with held data, and status returns the same way.
 A reset of either domain resets both ends of every crossing, each end through
 its own synchronizer, and the held data has no reset, so a reset of one side
-alone can neither start nor replay a command. The status crossing sends the
+alone can neither start nor replay a command while both clocks run. Either
+clock may be stopped, but both must run while either reset is low. On a core
+reset alone the command crossing's ring end keeps a command that it accepted
+after ``rst_n`` fell, before its synchronizer had seen the reset, and the core
+runs it once out of reset. The status crossing sends the
 core's full status after every reset of the crossing and whenever it differs
 from the last acknowledged copy, and completion is kept as a count, so no
 completion is lost to a reset. ``rst_n`` and ``ring_rst_n`` are each
