@@ -243,7 +243,7 @@ PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt che
 # every run and check has been made; each run's exit status is kept in
 # build/signoff/<level>.status. Under make -j3 the tile's run (four cores)
 # goes on beside the top's stages (eight threads), and the checks beside the
-# top's run.
+# whole runs.
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS  ?= 8
 # Whole runs apply the release bars: no open item, the goals judged, and the
@@ -256,7 +256,10 @@ signoff-tile: tile
 	status=0; $(SIGNOFF) run signoff/wge_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_tile || status=$$?; \
 	  echo $$status > build/signoff/wge_tile.status
 
-signoff-top: top-final handoff
+# The top's run reads the tile's run for its levels check and the tiles'
+# power, and the tile's run empties its folder first, so the top's run waits
+# for it
+signoff-top: top-final handoff signoff-tile
 	@mkdir -p build/signoff
 	status=0; $(SIGNOFF) run signoff/wge_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_top || status=$$?; \
 	  echo $$status > build/signoff/wge_top.status
