@@ -20,8 +20,8 @@ and structure and budgets in the design specification.
 
 ``make handoff`` writes the files of the following table for each level into
 ``build/handoff/<level>/``, where ``<level>`` is ``wge_tile`` or ``wge_top``.
-From release 1.6 the top's files come from the database of the SRAM enable
-ECO (section 7.1), and the tile's are unchanged.
+In release 1.7 the top's files come from a new run of the top from its RTL,
+and the tile's are unchanged since release 1.3.
 
 ================================================  ==============================================================
 File                                              Contents
@@ -51,14 +51,19 @@ it.
 1.2 Builds
 ----------
 
-Release 1.6 (commit d6c6efa) is release 1.5 with the SRAM enable ECO on its
-routed top (section 7.1). Its build (record "Release 1.6 build: make
-signoff") rebuilt release 1.5's databases byte for byte and then the ECO.
-The ECO keeps every wire outside its 19 nets, and its figures equal release
-1.5's except those given in the run record "SRAM enable ECO on release
-1.5's routed top", section 4 (top and flat setup at SS +30.7 ps in place of
-+30.9 ps, flat setup at FF +283.9 ps, hold at SS +25.7 ps, ten more cells).
-The figures below that do not name the ECO are therefore release 1.5's.
+Release 1.7 is a new run of every level from RTL that holds the SRAM enable
+gates of release 1.6 and the command crossing's fix for a core reset
+(interface specification, section 8.1). The tile's databases equal release
+1.3's. The top was placed, clocked and routed anew, so its layout, netlist,
+chain order, clock arrivals and views differ from release 1.5's and 1.6's.
+Its own figures are given in section 7.1 (the scan positions), section 10
+and the run record "Release 1.7 build". The other figures in these notes were
+not measured again on release 1.7 and remain those of the builds named
+below.
+
+Release 1.6 (commit d6c6efa) was release 1.5 with the SRAM enable ECO on its
+routed top, whose figures equal release 1.5's except those given in the run
+record "SRAM enable ECO on release 1.5's routed top", section 4.
 
 The figures in these notes are those of release 1.5 (commit 970dd8f). Its
 build (record "Release 1.5 build: make signoff") reproduced the databases
@@ -76,6 +81,10 @@ The runs are listed in the following table.
 =====================================================  ============================================================
 Run                                                    Contents
 =====================================================  ============================================================
+release 1.7 build                                      the new run of both levels, the top's whole run under
+                                                       ``--record``, ``make -j3 signoff`` in the working checkout
+                                                       over that build and the project checks (record "Release
+                                                       1.7 build")
 release 1.6 build                                      ``make -j3 signoff`` in a clean clone of commit d6c6efa:
                                                        release 1.5's levels, the ECO, the hand-off from the ECO's
                                                        top, the three whole runs with ``--release`` and every
@@ -113,7 +122,7 @@ top attempt 1 of release 1.2                           the worst hop pairs from 
 =====================================================  ============================================================
 
 The releases, the builds that made them and their figures are given in
-Tuna-WGE release notes, sections 1 to 9.
+Tuna-WGE release notes, sections 1 to 11.
 
 2 Outline and abstract
 ======================
@@ -257,41 +266,42 @@ at FF, is within the 3% budget.
 
 The arrivals from the ``clk`` pin are listed in the following table, in ps,
 each register taken midway between its early and late arrival, timed flat
-with both levels' netlists and extracted wires, by ``make check-skew`` on the
-release 1.5 candidate (top attempt 13, on the tile of release 1.3).
+with both levels' netlists and extracted wires, by ``make check-skew`` on
+release 1.7.
 
 ======================================  ================  ================
 Figure                                  SS                FF
 ======================================  ================  ================
-top registers (5,670)                   512.2 to 560.7    320.3 to 376.6
-mean over the top registers             544.1             350.4
-spread over the top registers           48.6              56.3
-spread, top registers and tile means    54.1              56.3
-tile registers (12 x 3,484)             526.8 to 585.6    315.2 to 372.2
-mean over the tile registers            553.4             341.2
-tile mean less top mean                 +9.2              -9.2
+top registers (5,670)                   507.1 to 563.9    316.2 to 367.9
+mean over the top registers             535.5             342.4
+spread over the top registers           56.7              51.6
+spread, top registers and tile means    61.8              51.6
+tile registers (12 x 3,484)             528.7 to 588.3    314.9 to 373.3
+mean over the tile registers            552.2             340.0
+tile mean less top mean                 +16.8             -2.4
 spread within one tile (worst)          32.7              20.3
-spread over top and tile registers      73.4 (max 100)    61.3 (max 100)
-tile ``clk`` pins                       322.2 to 345.5    200.0 to 227.4
-slew at the tile ``clk`` pins           18.7 to 98.4      14.5 to 96.0
-SRAM ``clk`` pins                       479.5 to 538.0    296.9 to 353.2
+spread over top and tile registers      81.1 (max 100)    58.4 (max 100)
+tile ``clk`` pins                       319.4 to 343.8    199.7 to 228.4
+slew at the tile ``clk`` pins           18.7 to 104.1     14.5 to 101.4
+SRAM ``clk`` pins                       454.0 to 524.2    287.4 to 342.3
 ======================================  ================  ================
 
 The top's tree drives six tile ``clk`` pins, those of rows 0 and 1 in columns
-1 to 3, with more than the specification's 40 ps of slew (43.4 to 98.4 ps at
-SS). Their tiles' mean insertion is 222.0 to 232.3 ps at SS, against 215.1
-to 218.5 ps for the other six. ``make check-skew`` holds this slew to 40 ps
+1 to 3, with more than the specification's 40 ps of slew (44.7 to 104.1 ps
+at SS). Their tiles' mean insertion is 222.3 to 233.1 ps at SS, against
+215.1 to 218.7 ps for the other six. ``make check-skew`` holds this slew to 40 ps
 at SS and FF and fails on it. The check reads it at the first cell input
 behind the pin, past about 0.56 kohm of the tile's own wire. Timed on the
 tile's view, whose ``clk`` pin is one lumped load of 7.6 fF, the slew at the
-pin itself is about 7 ps lower (32.8 to 91.2 ps on the six pins). Rerouting
+pin itself is about 7 ps lower (32.8 to 91.2 ps on the six pins of release
+1.6). Rerouting
 the six nets on M6 left 76.4 ps. On timing copies, only a clock repeater in
 every tile feeding its inner neighbour, with the tile's first clock buffers
 at its pin, came within 40 ps; it needs a tile change and a rebuild of
 every level (run record "Tile clock edges: trials on release 1.6's top").
 
 The SRAM clock pins are meant to lead the top registers' mean by 50 ps, the
-hold constraint of the SRAMs' view. Their lead in the candidate is listed in
+hold constraint of the SRAMs' view. Their lead in release 1.7 is listed in
 the following table in ps, where a negative lead is a pin that comes after
 the mean. Paths at the SRAMs rest on their typical-only views and are
 estimates.
@@ -299,11 +309,11 @@ estimates.
 ==============  ======  ======
 SRAM            SS      FF
 ==============  ======  ======
-``u_linebuf0``  64.4    46.9
-``u_linebuf1``  64.4    40.3
-``u_store0``    6.1     -2.8
-``u_store1``    23.5    13.6
-``u_store2``    64.6    53.5
+``u_linebuf0``  81.5    54.3
+``u_linebuf1``  57.9    33.4
+``u_store0``    11.3    0.1
+``u_store1``    61.9    50.7
+``u_store2``    74.4    55.0
 ==============  ======  ======
 
 The port budgets count from the clock edge at a reference register, the
@@ -311,9 +321,9 @@ register nearest the mean register arrival of its clock, so the chip
 balances its registers that face the block to the top registers' mean
 arrival. That arrival differs by corner. Each hand-off SDC names its
 reference register and gives the mean arrival at its own corner (section
-5.2). In the candidate the mean is 544.1 ps after the ``clk`` pin at SS and
-350.4 ps at FF, and the skew over all ``clk`` registers of both levels is
-73.4 ps at SS and 61.3 ps at FF, within the specification's 100 ps. The
+5.2). In release 1.7 the mean is 535.5 ps after the ``clk`` pin at SS and
+342.4 ps at FF, and the skew over all ``clk`` registers of both levels is
+81.1 ps at SS and 58.4 ps at FF, within the specification's 100 ps. The
 clock trees of chip and block scale differently between SS, where setup is
 closed, and FF, where the hold budgets are 0 ps, and the offset must be
 checked at both. The clock insertion of the top's timing views is written
@@ -325,10 +335,9 @@ from the same database (section 9).
 ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. Commands and
 status cross by toggle handshakes with held data. The SDC bounds each
 crossing path to 1111 ps without clock latency and sets no hold check on it,
-so the chip needs no phase relation between the clocks. The 132 ``ring_clk``
-registers arrive 165.4 to 179.4 ps after the pin at SS (mean 173.5) and 96.2
-to 106.4 ps at FF (mean 102.2), in the flat timing of the release 1.5
-candidate (top attempt 13, on the tile of release 1.3).
+so the chip needs no phase relation between the clocks. The 134 ``ring_clk``
+registers arrive 164.9 to 179.4 ps after the pin at SS (mean 173.7) and 96.0
+to 106.3 ps at FF (mean 102.2), in the flat timing of release 1.7.
 
 5 Port timing
 =============
@@ -345,7 +354,9 @@ functional SDC, are listed in the following table in ps, with the worst slack
 of each interface in the top's own timing of the release 1.5 candidate (top
 attempt 13, on the tile of release 1.3). The slacks are those of the "own"
 step of ``make check-model-compare`` (the functional SDC with its derates,
-extracted wires and the tiles' views), setup at SS and hold at FF.
+extracted wires and the tiles' views), setup at SS and hold at FF. On
+release 1.7 the same check passed at SS and FF, and its slacks were not
+tabulated again.
 
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
 Ports               Clock     In max  In min  Out max  Out min  In setup  In hold  Out setup  Out hold
@@ -580,10 +591,11 @@ reset of both domains. No capture mode is defined.
 7.1 SRAMs in shift
 ------------------
 
-Release 1.6 holds the chip enable of each of the five SRAMs at 0 while
-``scan_en`` is 1. An AND gate in front of each macro's ``ce_in`` takes the
-enable and an inverted copy of ``scan_en`` (run record "SRAM enable ECO on
-release 1.5's routed top"). A scan load therefore neither reads nor writes
+The chip enable of each of the five SRAMs is held at 0 while ``scan_en``
+is 1. Each memory wrapper drives its macro's ``ce_in`` with ``ce &
+~scan_en``, in the RTL since release 1.7 and as an ECO on the routed top in
+release 1.6 (run record "SRAM enable ECO on release 1.5's routed top"). A
+scan load therefore neither reads nor writes
 the line buffers or the gradient store, and the shift checks of section 6 of
 that record see ``ce_in`` at 0 at every shift edge. The write enables are
 not gated, because a macro does nothing without its chip enable. In
@@ -596,16 +608,18 @@ addresses during a load, and once more at the last shift edge.
 Each enable still comes from one flop of chain 12 or 14. A capture edge is
 a functional edge, so an enable loaded with 1 accesses its SRAM at that
 edge, and a second capture pulse can load an enable from the random state of
-the design. The enable flops are listed in the following table.
+the design. The enable flops of release 1.7 are listed in the following
+table, with their positions as the gate-level SRAM checks read them on the
+routed netlist.
 
 ===================  =====  ========  ==========================  ==============
 Flop in the netlist  Chain  Position  RTL signal                  SRAM
 ===================  =====  ========  ==========================  ==============
-``linebuf0_ce_reg``  12     1,589     ``u_seq`` ``slot_ce``       ``u_linebuf0``
-``line0_ce_reg``     12     1,521     ``u_line0`` ``out_ce``      ``u_linebuf1``
-``u_store0.ce_reg``  14     649       ``u_fold`` ``store_ce[0]``  ``u_store0``
-``u_store1.ce_reg``  14     764       ``u_fold`` ``store_ce[1]``  ``u_store1``
-``u_store2.ce_reg``  14     1,700     ``u_fold`` ``store_ce[2]``  ``u_store2``
+``linebuf0_ce_reg``  12     1,524     ``u_seq`` ``slot_ce``       ``u_linebuf0``
+``line0_ce_reg``     12     1,501     ``u_line0`` ``out_ce``      ``u_linebuf1``
+``u_store0.ce_reg``  14     945       ``u_fold`` ``store_ce[0]``  ``u_store0``
+``u_store1.ce_reg``  14     892       ``u_fold`` ``store_ce[1]``  ``u_store1``
+``u_store2.ce_reg``  14     137       ``u_fold`` ``store_ce[2]``  ``u_store2``
 ===================  =====  ========  ==========================  ==============
 
 Each macro's ``ce_in`` is the flop's stored value, so a 0 loaded into the
@@ -625,19 +639,19 @@ and the line buffers follows three rules.
 ==============================================  =====  ==============  =================================
 Flop in the netlist                             Chain  Position        Role, value in reset
 ==============================================  =====  ==============  =================================
-``u_core_reset.sample_reg``                     12     1,714           core synchronizer, first stage, 0
-``u_core_reset.value_reg``                      12     1,713           core synchronizer, second stage, 0
-``u_act_in.rst_n_reg``                          12     1,799           west copy, 0
-``north_rst_n_reg``                             12     1,798           north copy, 0
-``east_rst_n_reg``                              13     180             east copy, 0
-``u_core_reset.regional.copy[3].region_reg``    12     4               tile row 0 copy, 0
-``u_core_reset.regional.copy[4].region_reg``    12     2               tile row 1 copy, 0
-``u_core_reset.regional.copy[5].region_reg``    12     1,832           tile row 2 copy, 0
-``u_crossing_core_reset.sample_reg``            12     1,715           crossing, core side, first stage, 0
-``u_crossing_core_reset.rst_n_reg``             12     1,716           crossing, core side, second stage, 0
-``u_crossing_ring_reset.sample_reg``            15     34              crossing, ring side, first stage, 0
-``u_crossing_ring_reset.rst_n_reg``             15     20              crossing, ring side, second stage, 0
-``u_ring_reset.sample_reg``                     15     97              ring synchronizer, first stage, 0
+``u_core_reset.sample_reg``                     12     0               core synchronizer, first stage, 0
+``u_core_reset.value_reg``                      12     1,881           core synchronizer, second stage, 0
+``u_act_in.rst_n_reg``                          12     1,700           west copy, 0
+``north_rst_n_reg``                             12     1,701           north copy, 0
+``east_rst_n_reg``                              13     1,744           east copy, 0
+``u_core_reset.regional.copy[3].region_reg``    12     1,622           tile row 0 copy, 0
+``u_core_reset.regional.copy[4].region_reg``    12     1,537           tile row 1 copy, 0
+``u_core_reset.regional.copy[5].region_reg``    12     1               tile row 2 copy, 0
+``u_crossing_core_reset.sample_reg``            12     1,880           crossing, core side, first stage, 0
+``u_crossing_core_reset.rst_n_reg``             12     1,879           crossing, core side, second stage, 0
+``u_crossing_ring_reset.sample_reg``            15     81              crossing, ring side, first stage, 0
+``u_crossing_ring_reset.rst_n_reg``             15     80              crossing, ring side, second stage, 0
+``u_ring_reset.sample_reg``                     15     36              ring synchronizer, first stage, 0
 ``u_ring_reset.rst_n_reg``                      15     98              ring synchronizer, second stage, 0
 ``local_reset_reg`` of each tile                0, 4,  229, 1,100,     tile copy, 1
                                                 8      1,971, 2,842
@@ -657,7 +671,8 @@ logic sees the reset from the fifth edge. Tiles drive no SRAM enable, and
 the fold stays in reset while ``rst_n`` is low, so the tile copies matter to
 the first functional cycles and not to the SRAMs' contents.
 
-Shift power with the gates is given in the run record of the ECO, section 7.
+Shift power with the gates is given in the run record of the ECO, section 7,
+for release 1.6, and was not measured on release 1.7.
 The SRAMs' timing and power views charge the same energy at every clock
 edge whatever ``ce_in`` does, so the SRAMs' share of shift power is not
 modelled there.
@@ -780,36 +795,36 @@ marked.
 10 Open items
 =============
 
-Release 1.6 gives ``SIGNOFF PASS`` at both levels with ``--release`` (28
-checks for the tile, 30 for each top), but it is not signed off, because
-``make check-skew`` fails on it. Six tile ``clk`` pins take 43.4 to 98.4 ps
-of slew at SS and 40.2 to 96.0 ps at FF, against the 40 ps of the
+Release 1.7 gives ``SIGNOFF PASS`` at both levels with ``--release`` (28
+checks for the tile, 30 for the top), but it is not signed off, because
+``make check-skew`` fails on it. Six tile ``clk`` pins take 44.7 to 104.1 ps
+of slew at SS and 41.6 to 101.4 ps at FF, against the 40 ps of the
 specification, section 8.2 (section 4.1). That miss stands in
 ``signoff/pending``, and every other project check passes (record "Release
-1.6 build: make signoff").
-The release's clock figures are set against the clock targets of the job
-that redesigned both trees (Tuna-WGE release notes, section 5) in the
-following table.
+1.7 build"). The release's clock figures are set against the clock targets
+of the job that redesigned both trees (Tuna-WGE release notes, section 5)
+in the following table.
 
 ====================================  ====================  ==============================  ======
-Target                                Limit                 Release 1.5 candidate           Result
+Target                                Limit                 Release 1.7                     Result
 ====================================  ====================  ==============================  ======
-top registers with the tile means,    40 ps                 54.1 / 56.3 ps (the top's       missed
-SS / FF                                                     registers alone 48.6 / 56.3)
-hop pairs, SS / FF                    the plan's 30 ps      edge pairs 43.1 / 35.1 ps       missed
-                                                            (46 / 2 of 403 beyond),
-                                                            tile-to-tile 20.4 / 23.0 ps
+top registers with the tile means,    40 ps                 61.8 / 51.6 ps (the top's       missed
+SS / FF                                                     registers alone 56.7 / 51.6)
+hop pairs, SS / FF                    the plan's 30 ps      edge pairs 62.3 / 36.1 ps       missed
+                                                            (103 / 2 of 403 beyond),
+                                                            tile-to-tile 30.1 / 24.7 ps
 hold buffers of the tile              700                   808                             missed
-flat hold at FF                       +10 ps                +8.72 ps                        missed
-skew over both levels, SS / FF        80 ps                 73.4 / 61.3 ps                  met
-tile mean less top mean, SS / FF      within 10 ps          +9.2 / -9.2 ps                  met
-hold buffers of the top               3,000                 2,883                           met
-clock cells of the top at TT          4.0 mW                994 cells, 3.98 mW              met
+flat hold at FF                       +10 ps                +8.53 ps                        missed
+skew over both levels, SS / FF        80 ps                 81.1 / 58.4 ps                  missed
+tile mean less top mean, SS / FF      within 10 ps          +16.8 / -2.4 ps                 missed
+hold buffers of the top               3,000                 2,653                           met
+clock cells of the top at TT          4.0 mW                1,004 cells, 4.04 mW            missed
 ====================================  ====================  ==============================  ======
 
-Only four flat paths at FF have less than +10 ps of hold. They are the scan
-link of section 5.1, one in each of the four innermost tiles, and lie
-inside the tiles, where the top's hold repair does not reach.
+Only four flat paths at FF have less than +10 ps of hold, the worst +8.53
+ps. They are the scan link of section 5.1, one in each of the four
+innermost tiles, and lie inside the tiles, where the top's hold repair does
+not reach.
 
 The items below are the project's own limits, beside those of the views in
 section 9.
@@ -819,12 +834,13 @@ Item                State
 ==================  ======================================================================
 tile views          ``write_timing_model``'s form, read by the top's flow and sign-off
                     (section 9), and flat timing covers the hop
-tile ``clk`` slew   six tile ``clk`` pins take 43.4 to 98.4 ps of slew at SS, beyond the
+tile ``clk`` slew   six tile ``clk`` pins take 44.7 to 104.1 ps of slew at SS, beyond the
                     specification's 40 ps, and ``make check-skew`` fails on it (section 4.1)
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW (estimate), and its
                     typical view is read at SS and FF too
 scan capture        no capture mode, and ``scan_en`` is not timed
-not run             shift power, dynamic drop, current density
+not run             on release 1.7: shift power; on every release: dynamic drop, current
+                    density
 ==================  ======================================================================
 
 The flow's own grid analysis of the candidate's top, with the timer's

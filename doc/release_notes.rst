@@ -60,10 +60,19 @@ Release  Commit   Build                                       Verdict
                                                               at six pins (section 10); clock
                                                               targets missed as listed in
                                                               section 9.
+1.7      2e0df07  release 1.7 build: a new run of every       Not signed off. ``SIGNOFF PASS``
+                  level in the working checkout, then         for the tile and the top (the
+                  ``make -j3 signoff`` over it and the top's  top's in a run of its own), and
+                  whole run again alone                       every project check but
+                                                              ``make check-skew``, which fails
+                                                              at six tile ``clk`` pins; clock
+                                                              targets missed as listed in
+                                                              section 11.
 =======  =======  ==========================================  ==================================
 
-Release 1.6 is the current release. Releases 1.5, 1.4, 1.3, 1.2 and 1.1
-still build at their commits.
+Release 1.7 is the current release. Releases 1.6, 1.5, 1.4, 1.3, 1.2 and
+1.1 still build at their commits. Release 1.7 was built in the working
+checkout over a ``build/`` that began empty, not in a clean clone.
 
 2 Release 1.1
 =============
@@ -599,3 +608,66 @@ every tile ``clk`` pin to 40 ps and fails on release 1.6's top. The held-net
 route and splice scripts now take their build folder as ``ECO_BUILD``, and
 release 1.6's ECO still rebuilds byte for byte. The figures are in the run
 record "Tile clock edges: trials on release 1.6's top".
+
+11 Release 1.7
+==============
+
+11.1 Change
+-----------
+
+Release 1.7 changes the command crossing so that a ``CMD`` write answered 1
+at the first or second rising ``ring_clk`` edge after ``rst_n`` falls runs
+once the core leaves reset. In release 1.6 such a write was answered 1 with
+the core already in reset and then dropped. The ring end cannot refuse it,
+since it learns of the reset only through its synchronizer, so it keeps the
+command through the reset instead (interface specification, section 8.1,
+run record "CMD writes answered as the core enters reset"). The reset bench
+``tests/wge_reset_cmd_tb.sv`` stands beside the locked bench and fails on
+release 1.6's RTL. The SRAM enable gates, an ECO on the routed top in
+release 1.6, are now in the RTL. The tile does not change.
+
+The change is laid out by a new run of every level. ``make`` now builds the
+top from its RTL alone, and the SRAM enable ECO and the clock edge trials
+leave the build and CI. Their patch, scripts and configuration stay in the
+tree and run at commit e3d298b.
+
+11.2 Build and figures
+----------------------
+
+The top's whole run under ``--record`` gave ``SIGNOFF PASS`` (29 checks),
+and commit 71b7df8 committed its figures. ``make -j3 signoff`` over the same
+build gave ``SIGNOFF PASS`` with ``--release`` for the tile, and every
+project check passed but ``check-skew``. Its top run started beside the
+tile's run, which it reads, and failed ``levels`` and ``record``. Commit
+2e0df07 orders the two runs, and the top's run made again alone with
+``--release`` gave ``SIGNOFF PASS`` (30 checks, record "Release 1.7
+build").
+The main figures are listed in the following table against release 1.6's.
+
+======================================  ================  ================  =================
+Figure                                  Release 1.6       Release 1.7       Target
+======================================  ================  ================  =================
+Top setup SS / hold FF (whole run)      +30.7 / +15.5 ps  +28.6 / +15.2 ps  +10 ps
+Flat setup SS / hold FF                 +30.7 / +8.7 ps   +28.6 / +8.5 ps   +10 ps
+Top cells at synthesis                  18,872            18,904            30,000
+Top with its tiles, TT (estimate)       178.3 mW          178.3 mW          184 mW
+Top drop at TT                          1.52%             1.34%             2%
+Slew at six tile ``clk`` pins, SS       43.4 to 98.4 ps   44.7 to 104.1 ps  40 ps
+Top registers with the tile means       54.1 / 56.3 ps    61.8 / 51.6 ps    40 ps
+Tile mean less top mean, SS / FF        +9.2 / -9.2 ps    +16.8 / -2.4 ps   within 10 ps
+All ``clk`` registers, SS / FF          73.4 / 61.3 ps    81.1 / 58.4 ps    100 ps, plan 80
+Edge pairs, SS / FF                     43.1 / 35.1 ps    62.3 / 36.1 ps    plan 30 ps
+Top hold buffers                        2,883             2,653             3,000
+Top clock cells, TT                     3.98 mW           4.04 mW           4.0 mW
+======================================  ================  ================  =================
+
+The new top's clock tree is worse than release 1.5's at SS, and no second
+run of the top was made. Release 1.7 misses the slew at six tile ``clk``
+pins, the top registers' spread with the tile means, the tile mean less the
+top mean at SS, the plan's 80 ps over all ``clk`` registers at SS, the
+plan's 30 ps at the edge pairs, flat hold at FF against +10 ps, the tile's
+808 hold buffers against 700 and the top's clock cells against 4.0 mW.
+Shift power and the four-state SRAM checks in Icarus were not run on
+release 1.7. Power and drop at SS and FF were (``make -j2 power-corners``):
+the top with its tiles takes 147.6 mW at SS and 225.0 mW at FF (estimates),
+with 1.55% and 1.41% of drop.
