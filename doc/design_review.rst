@@ -157,7 +157,8 @@ whose capture clock arrives at 393.3 ps against 343.3 ps at its launch
 Release 1.6 is an ECO on the routed top of release 1.5 that holds each SRAM's
 chip enable low while ``scan_en`` is high. The review of its plan found five
 cases. They are listed in the following table with the fix in the plan and
-the stage, check or run that covers each.
+the stage, check or run that covers each. The ECO's stages and sign-off run
+at commit e3d298b, since release 1.7 builds the gates from its RTL.
 
 =====  ===========================================  ========  ==============================================  ================================
 ID     Failing case                                 Severity  Fix                                             Cover
@@ -192,12 +193,13 @@ E5     Shift power cannot show the SRAM accesses    minor     Power in shift is 
 5 Review of the release 1.7 plan
 ================================
 
-The release 1.7 plan mends the wires of the six long tile clock nets as a
-clock ECO on the routed top of release 1.6, to bring the slew at every tile
+A first plan for release 1.7 mended the wires of the six long tile clock
+nets as a clock ECO on the routed top of release 1.6, to bring the slew at every tile
 ``clk`` pin within the specification's 40 ps. Its review found five cases,
 listed in the following table. The plan's first trial stopped the attempt
 before its balance stage was written, so F2 and F3 have no run (run record
-"Tile clock edges: trials on release 1.6's top").
+"Tile clock edges: trials on release 1.6's top"). The trials run at commit
+e3d298b. Release 1.7 became the fix of the command crossing instead.
 
 =====  ===========================================  ========  ==============================================  ================================
 ID     Failing case                                 Severity  Fix                                             Cover

@@ -48,8 +48,9 @@ Stage       End (UTC)    Setup / hold (ps)   Notes
 The top's whole run under ``--record`` gave ``SIGNOFF PASS wge_top: 29
 passed; not applicable: frozen, antenna, rebuilt, faults, record``, with
 setup +28.6 ps at SS, hold +15.2 ps at FF, 0 DRC violations, 178.34 mW at
-TT with its tiles (estimate) and 1.34% static drop, and its figures were
-committed to ``runs/signoff.csv``. The verdicts of ``make -j3 signoff`` are
+TT with its tiles (estimate) and 1.34% static drop
+(``runs/wge_top_record17.txt``), and its figures were committed to
+``runs/signoff.csv`` at commit 71b7df8. The verdicts of ``make -j3 signoff`` are
 given in section 5.
 
 4 Project checks
