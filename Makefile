@@ -187,6 +187,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 include flow/wge_top/top.mk
+include flow/wge_top/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and checks
@@ -213,8 +214,13 @@ check-placed-tile: $(TILE)/3_place.odb
 # ----------------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF) run signoff/wge_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/wge_top_function
+	$(SIGNOFF) run signoff/wge_top.toml --only lock,design,bench -j 8 --out $(CI_OUT)/wge_top_function
 	$(SIGNOFF) run signoff/wge_tile.toml --only lock,design,bench,coverage -j 8 --out $(CI_OUT)/wge_tile_function
+
+# The ECO's configuration reads the patched copy of the RTL, which is the
+# released RTL, so coverage and mutants are judged on it
+ci-eco: $(ECO_RTL)/patched
+	$(SIGNOFF) run signoff/wge_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/wge_top_eco_function
 
 ci-tile: tile_place tile_check check-placed-tile
 
@@ -222,9 +228,9 @@ ci-early: ci-tile top-synth
 	$(SIGNOFF) run signoff/wge_tile.toml --early $(TILE)/3_place.odb -j 8 --out $(CI_OUT)/wge_tile_early
 	$(SIGNOFF) run signoff/wge_top.toml --early $(TOP)/1_synth.v -j 8 --out $(CI_OUT)/wge_top_early
 
-ci: model-test ci-function ci-tile ci-early
+ci: model-test ci-function ci-eco ci-tile ci-early
 
-.PHONY: model-test check-placed-tile ci-function ci-tile ci-early ci
+.PHONY: model-test check-placed-tile ci-function ci-eco ci-tile ci-early ci
 
 # ----------------------------------------------------------------------------
 # Project checks and full sign-off
@@ -264,20 +270,26 @@ signoff-top: top-final handoff signoff-tile
 	status=0; $(SIGNOFF) run signoff/wge_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_top || status=$$?; \
 	  echo $$status > build/signoff/wge_top.status
 
+signoff-eco: eco-final handoff signoff-tile
+	@mkdir -p build/signoff
+	status=0; $(SIGNOFF) run signoff/wge_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wge_top_eco || status=$$?; \
+	  echo $$status > build/signoff/wge_top_eco.status
+
 # The project's checks read the finished databases and views, not the
-# command's output, so under make -j3 they run beside the whole runs
-signoff-checks: tile top-final handoff
+# command's output, so under make -j3 they run beside the whole runs. They
+# judge the ECO's top (CHECK_TOP in scripts/checks.mk).
+signoff-checks: tile eco-final handoff
 	@mkdir -p build/signoff
 	status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=$$?; echo $$status > build/signoff/checks.status
 
-SIGNOFF_PARTS := wge_tile wge_top checks
+SIGNOFF_PARTS := wge_tile wge_top wge_top_eco checks
 
-signoff: signoff-tile signoff-top signoff-checks
+signoff: signoff-tile signoff-top signoff-eco signoff-checks
 	@for part in $(SIGNOFF_PARTS); do \
 	  echo "$$part: exit status $$(cat build/signoff/$$part.status)"; done
 	@! grep -qv '^0$$' $(foreach part,$(SIGNOFF_PARTS),build/signoff/$(part).status)
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-tile signoff-top signoff-eco signoff-checks
 
 # ----------------------------------------------------------------------------
 # Power and static IR drop at SS and FF
@@ -308,15 +320,29 @@ $(addprefix power-corner-,$(POWER_CORNERS)): power-corner-%: power-corner-tile-%
 	  $(SIGNOFF) run build/signoff/wge_top_$*.toml --only power,ir -j $(POWER_CORNER_JOBS) \
 	  --out build/signoff/wge_top_$* || status=$$?; echo $$status > build/signoff/wge_top_$*.status
 
-.PHONY: power-corners $(addprefix power-corner-,$(POWER_CORNERS)) $(addprefix power-corner-tile-,$(POWER_CORNERS))
+# The same on the ECO's top, each tile counted at its power at that corner
+power-corners-eco: $(addprefix power-corner-eco-,$(POWER_CORNERS))
+	@for corner in $(POWER_CORNERS); do for level in wge_tile wge_top_eco; do \
+	  echo "$$level at $$corner: exit status $$(cat build/signoff/$${level}_$$corner.status)"; done; done
+	@! grep -qv '^0$$' $(foreach c,$(POWER_CORNERS),build/signoff/wge_tile_$(c).status build/signoff/wge_top_eco_$(c).status)
+
+$(addprefix power-corner-eco-,$(POWER_CORNERS)): power-corner-eco-%: power-corner-tile-% eco-final
+	rm -f build/signoff/wge_top_eco_$*.toml
+	status=0; python3 scripts/power_corner.py $* build/signoff/wge_tile_$*/report.json build/signoff/wge_top_eco_$*.toml \
+	  signoff/wge_top_eco.toml && \
+	  $(SIGNOFF) run build/signoff/wge_top_eco_$*.toml --only power,ir -j $(POWER_CORNER_JOBS) \
+	  --out build/signoff/wge_top_eco_$* || status=$$?; echo $$status > build/signoff/wge_top_eco_$*.status
+
+.PHONY: power-corners power-corners-eco $(addprefix power-corner-,$(POWER_CORNERS)) \
+        $(addprefix power-corner-tile-,$(POWER_CORNERS)) $(addprefix power-corner-eco-,$(POWER_CORNERS))
 
 # ----------------------------------------------------------------------------
 # Shift power
 # ----------------------------------------------------------------------------
 
 # Power and static IR drop in mode shift at TT, from gate-level shift runs
-# with every clock gate open: the tile, then the top with its tiles
-# (scripts/shift_power.py, about an hour)
+# with every clock gate open: the tile, release 1.5's top and the ECO's top,
+# each with its tiles (scripts/shift_power.py, about an hour)
 shift-power:
 	python3 scripts/shift_power.py all 2>&1 | tee build/shift_power.log
 

@@ -8,7 +8,6 @@ module wge_cmd_cdc (
     // ring end
     input         ring_clk,
     input         ring_rst_n,
-    input         node_rst_n,
     input         load,
     input  [31:7] load_word,
     output        ready,
@@ -33,8 +32,7 @@ module wge_cmd_cdc (
     wire held_clk;
 
     // The held word has no reset. A reset of either side clears both toggles,
-    // so a word left here is never taken, except the one command that the
-    // ring end keeps through a core reset (below).
+    // so a word left here is never taken.
     wge_clock_gate u_held_gate (
         .clk         (ring_clk),
         .enable      (load),
@@ -48,32 +46,9 @@ module wge_cmd_cdc (
         .q   (word)
     );
 
-    // The ring end learns of a reset only through its synchronizer, two
-    // ring_clk edges after the reset falls, while the core end, on the faster
-    // clk, has already cleared its acknowledge. A command loaded at either of
-    // those two edges was answered 1 after the reset began. On a core reset
-    // alone the ring end keeps such a command: it sets its request toggle to
-    // 1 against the cleared acknowledge, so that the core takes the command
-    // once it leaves reset. Any other command, and every command on a ring
-    // reset, is dropped.
-    reg load_last;
-    reg keep;
-
-    always @(posedge ring_clk) begin
-        load_last <= load;
-    end
-
-    always @(posedge ring_clk) begin
-        if (!node_rst_n) begin
-            keep <= 1'b0;
-        end else if (ring_rst_n) begin
-            keep <= load | load_last;
-        end
-    end
-
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            request <= keep;
+            request <= 1'b0;
         end else if (load) begin
             request <= ~request;
         end

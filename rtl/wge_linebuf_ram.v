@@ -4,7 +4,6 @@
 
 module wge_linebuf_ram (
     input         clk,
-    input         scan_en,
     input         ce,
     input         we,
     input  [7:0]  address,
@@ -12,13 +11,9 @@ module wge_linebuf_ram (
     output [31:0] read_data
 );
 
-    // The macro's chip enable is held low in scan shift, so that a load
-    // neither reads nor writes the macro. The write enable needs no gate,
-    // since the macro does nothing without its chip enable. In functional
-    // mode scan_en is 0 and the enable is the sequencer's.
     fakeram7_256x32 u_macro (
         .clk     (clk),
-        .ce_in   (ce & ~scan_en),
+        .ce_in   (ce),
         .we_in   (we),
         .addr_in (address),
         .wd_in   (write_data),

@@ -56,9 +56,7 @@ module wge_top (
     );
 
     // Both ends of each crossing are reset by either reset, each end through
-    // its own synchronizer. The command crossing's ring end also takes the
-    // ring reset alone, so that on a core reset alone it can keep a command
-    // that it answered after the reset fell (wge_cmd_cdc).
+    // its own synchronizer.
     wire either_rst_n = rst_n & ring_rst_n;
 
     wge_reset_sync u_crossing_core_reset (
@@ -106,7 +104,6 @@ module wge_top (
         .scan_en    (scan_en),
         .ring_clk   (ring_clk),
         .ring_rst_n (crossing_ring_rst_n),
-        .node_rst_n (node_rst_n),
         .load       (cmd_load),
         .load_word  (ring_in_data[31:7]),
         .ready      (cmd_ready),
@@ -290,7 +287,6 @@ module wge_top (
 
     wge_linebuf_ram u_linebuf0 (
         .clk        (clk),
-        .scan_en    (scan_en),
         .ce         (linebuf0_ce),
         .we         (linebuf0_we),
         .address    (linebuf0_address),
@@ -330,7 +326,6 @@ module wge_top (
 
     wge_linebuf_ram u_linebuf1 (
         .clk        (clk),
-        .scan_en    (scan_en),
         .ce         (linebuf1_ce),
         .we         (linebuf1_we),
         .address    (linebuf1_address),
@@ -890,7 +885,6 @@ module wge_top (
 
     wge_store_ram u_store0 (
         .clk        (clk),
-        .scan_en    (scan_en),
         .ce         (store_ce[0]),
         .we         (store_we[0]),
         .address    (store_address[7:0]),
@@ -900,7 +894,6 @@ module wge_top (
 
     wge_store_ram u_store1 (
         .clk        (clk),
-        .scan_en    (scan_en),
         .ce         (store_ce[1]),
         .we         (store_we[1]),
         .address    (store_address[15:8]),
@@ -910,7 +903,6 @@ module wge_top (
 
     wge_store_ram u_store2 (
         .clk        (clk),
-        .scan_en    (scan_en),
         .ce         (store_ce[2]),
         .we         (store_we[2]),
         .address    (store_address[23:16]),

@@ -15,22 +15,22 @@ wge_tile,timed_endpoints,14208
 wge_tile,wire_length_um,112347
 wge_top,bench_pass_cycles,3281
 wge_top,bench_slots,3198
-wge_top,cell_area_um2,3708.42
+wge_top,cell_area_um2,3718.63
 wge_top,core_area_um2,139658
 wge_top,die_area_um2,139923
 wge_top,excepted_endpoints,296
 wge_top,exceptions,18
-wge_top,hold_slack_ns,0.015217
+wge_top,hold_slack_ns,0.015452
 wge_top,max_delays_ns,2.111
 wge_top,period_ns,1.111
-wge_top,power_mw,178.338
-wge_top,setup_slack_ns,0.028625
-wge_top,synth_cells,18904
-wge_top,timed_endpoints,26625
-wge_top,wire_length_um,171772
+wge_top,power_mw,178.289
+wge_top,setup_slack_ns,0.030889
+wge_top,synth_cells,18872
+wge_top,timed_endpoints,26620
+wge_top,wire_length_um,172932
 wge_top_eco,bench_pass_cycles,3281
 wge_top_eco,bench_slots,3198
-wge_top_eco,cell_area_um2,3719.29
+wge_top_eco,cell_area_um2,3721.17
 wge_top_eco,core_area_um2,139658
 wge_top_eco,die_area_um2,139923
 wge_top_eco,excepted_endpoints,296
@@ -38,8 +38,8 @@ wge_top_eco,exceptions,18
 wge_top_eco,hold_slack_ns,0.015452
 wge_top_eco,max_delays_ns,2.111
 wge_top_eco,period_ns,1.111
-wge_top_eco,power_mw,178.289
+wge_top_eco,power_mw,178.29
 wge_top_eco,setup_slack_ns,0.030717
-wge_top_eco,synth_cells,18800
-wge_top_eco,timed_endpoints,26615
-wge_top_eco,wire_length_um,173239
+wge_top_eco,synth_cells,18713
+wge_top_eco,timed_endpoints,26627
+wge_top_eco,wire_length_um,173285

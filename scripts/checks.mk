@@ -7,9 +7,10 @@
 CHECKS := build/checks
 STA    ?= sta -no_init -exit -threads 4
 
-# CHECK_TOP and CHECK_RTL can name another top's build folder and RTL
-export CHECK_TOP ?= $(TOP)
-CHECK_RTL        ?= $(RTL_DIR)
+# The checks judge the released top, which is the ECO's. CHECK_TOP=build/wge_top
+# and CHECK_RTL=rtl judge release 1.5's.
+export CHECK_TOP ?= $(ECO)
+CHECK_RTL        ?= $(ECO_RTL)
 
 # A dry run of flat timing can name another top netlist and FLAT_TOP_SPEF=none
 FLAT_TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
@@ -25,7 +26,7 @@ check-scan-tile:
 
 check-scan-top:
 	@mkdir -p $(CHECKS)
-	python3 scripts/scan_shift.py top --top-build $(CHECK_TOP) --chains $(TOP)/scan_chains.txt 2>&1 | tee $(CHECKS)/scan_top.log
+	python3 scripts/scan_shift.py top --top-build $(CHECK_TOP) --chains $(CHECK_TOP)/scan_chains.txt 2>&1 | tee $(CHECKS)/scan_top.log
 
 check-four-state:
 	@mkdir -p $(CHECKS)

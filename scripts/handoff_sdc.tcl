@@ -22,7 +22,7 @@ set corner_name [string tolower $corner]
 
 set kit      $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  build/synth/lib
-# CHECK_TOP names the top's build folder
+# CHECK_TOP names the top's build folder, release 1.5's or the ECO's
 set folder   build/wge_$level
 if {$level eq "top" && [info exists ::env(CHECK_TOP)]} {
     set folder $::env(CHECK_TOP)

@@ -25,7 +25,7 @@ set run         ${level}_${mode}_$corner_name
 # SDC_DIR can name another hand-off folder, such as a doctored copy
 set kit          $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      build/synth/lib
-# CHECK_TOP names the top's build folder
+# CHECK_TOP names the top's build folder, release 1.5's or the ECO's
 set folder       build/wge_$level
 if {$level eq "top" && [info exists ::env(CHECK_TOP)]} {
     set folder $::env(CHECK_TOP)

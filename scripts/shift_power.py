@@ -22,7 +22,8 @@ FLOW_HOME      = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_LIB        = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 OUT            = "build/shift_power"
 TILE           = "build/wge_tile"
-TOP            = "build/wge_top"
+RELEASE_TOP    = "build/wge_top"
+ECO_TOP        = "build/wge_top_eco"
 SRAMS          = ["fakeram7_256x32", "fakeram_256x64"]
 LIMITS         = "signoff/wge_top.limits.toml"
 PERIOD_NS      = 10.0
@@ -272,7 +273,12 @@ def run_tile(window):
 
 
 def own_chain_lengths(folder):
-    listing = require(os.path.join(folder, "scan_chains.txt"), "top chain listing")
+    listing = os.path.join(folder, "scan_chains.txt")
+    if not os.path.isfile(listing):
+        # An ECO on the routed top adds no flop, so release 1.5's listing
+        # gives the same chains
+        listing = require(os.path.join(RELEASE_TOP, "scan_chains.txt"), "top chain listing")
+        print(f"shift_power: {folder} has no chain listing; lengths from {listing}")
     positions = chain_positions(listing)
     if sorted(positions) != list(range(16)):
         fail(f"{listing} lists chains {sorted(positions)}, not 0 to 15")
@@ -370,12 +376,12 @@ def drop_pct(figures, net, volts):
     return 100.0 * figures[f"drop_{net}_v"] / volts
 
 
-def write_table(top_folder):
+def write_table(eco_folder):
     volts = supply_volts()
     lines = []
     failures = []
     tile = load(os.path.join(OUT, "wge_tile"))
-    runs = [("top", top_folder)]
+    runs = [("release 1.5", RELEASE_TOP), ("ECO", eco_folder)]
     tops = [(label, folder, load(os.path.join(OUT, os.path.basename(os.path.normpath(folder)))))
             for label, folder in runs]
 
@@ -419,6 +425,10 @@ def write_table(top_folder):
             f"{OUT}/{os.path.basename(os.path.normpath(folder))}")
 
     lines.append("")
+    if "release 1.5" in splits and "ECO" in splits:
+        before, after = splits["release 1.5"]["standard"], splits["ECO"]["standard"]
+        lines.append(f"Standard cells of the top, ECO against release 1.5: {after - before:+.4f} mW "
+                     f"({100.0 * (after - before) / before:+.2f} %)")
     for label, folder, record in tops:
         if record:
             split = splits[label]
@@ -456,7 +466,7 @@ def write_table(top_folder):
     return not failures
 
 
-# Each top runs in a process of its own: the simulator
+# Both tops run side by side, each in a process of its own: the simulator
 # takes one core and the analysis two
 def run_tops(folders, arguments):
     runs = []
@@ -489,7 +499,7 @@ def run_tops(folders, arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("step", choices=["tile", "top", "table", "all"])
-    parser.add_argument("--top-build", default=TOP, help="folder of the top's 6_final views")
+    parser.add_argument("--top-build", default=ECO_TOP, help="folder of the top's 6_final views")
     parser.add_argument("--window", type=int, help="cycles in the activity window")
     parser.add_argument("--no-tile-in-place", action="store_true",
                         help="skip the inner tile's power from the top's run")
@@ -501,7 +511,7 @@ def main():
     if arguments.step == "top":
         run_top(arguments.top_build, arguments.window or TOP_WINDOW, not arguments.no_tile_in_place)
     if arguments.step == "all":
-        run_tops([arguments.top_build], arguments)
+        run_tops([RELEASE_TOP, arguments.top_build], arguments)
     if arguments.step in ("table", "all"):
         if not write_table(arguments.top_build):
             sys.exit(1)

@@ -15,9 +15,8 @@ import time
 
 FLOW_HOME  = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_MODELS = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
-TOP        = "build/wge_top"
 TILE       = "build/wge_tile"
-TOP        = "build/wge_top"
+ECO        = "build/wge_top_eco"
 
 TESTS = ["shift", "retention", "boundary"]
 
@@ -507,8 +506,8 @@ def main():
     global test_name
     parser = argparse.ArgumentParser()
     parser.add_argument("test", choices=TESTS)
-    parser.add_argument("--netlist", default=os.path.join(TOP, "6_final.v"), help="routed top netlist")
-    parser.add_argument("--chains", default=os.path.join(TOP, "scan_chains.txt"), help="top chain listing")
+    parser.add_argument("--netlist", default=os.path.join(ECO, "6_final.v"), help="routed top netlist")
+    parser.add_argument("--chains", help="top chain listing, by default the one beside the netlist")
     parser.add_argument("--tile-netlist", default=os.path.join(TILE, "6_final.v"))
     parser.add_argument("--tile-chains", default=os.path.join(TILE, "scan_chains.txt"))
     parser.add_argument("--out", help="run folder")
@@ -523,7 +522,8 @@ def main():
 
     netlist_path = require(arguments.netlist, "top netlist")
     tile_path    = require(arguments.tile_netlist, "tile netlist")
-    chains = Chains(require(arguments.chains, "top chain listing"),
+    listing = arguments.chains or os.path.join(os.path.dirname(arguments.netlist), "scan_chains.txt")
+    chains = Chains(require(listing, "top chain listing"),
                     require(arguments.tile_chains, "tile chain listing"))
     models = sorted(glob.glob("models/*.v"))
     if len(models) < 2:

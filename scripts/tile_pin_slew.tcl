@@ -12,7 +12,7 @@ if {$corner ni {SS FF}} {
     puts "tile_pin_slew: FAIL, CORNER must be SS or FF"
     exit 1
 }
-set top_folder [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "build/wge_top"}]
+set top_folder [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "build/wge_top_eco"}]
 set view       build/wge_tile/views/wge_tile_[string tolower $corner].lib
 foreach path [list $top_folder/6_final.v $top_folder/6_final.spef $view constraints/wge_top_func.sdc] {
     if {![file exists $path]} {

@@ -23,7 +23,7 @@ set corner_name [string tolower $corner]
 # ----------------------------------------------------------------------------
 
 # VIEW and TILE_VIEW can name other views, such as an earlier pass
-# CHECK_TOP names the top's build folder
+# CHECK_TOP names the top's build folder, release 1.5's or the ECO's
 set folder   build/wge_$level
 if {$level eq "top" && [info exists ::env(CHECK_TOP)]} {
     set folder $::env(CHECK_TOP)

@@ -12,24 +12,6 @@ odb   = "build/wge_top/6_final.odb"
 gds   = "build/wge_top/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Benches beside the locked bench
-# ----------------------------------------------------------------------------
-
-# The locked bench holds scan_en at 0, so this bench raises it while the
-# design would use the SRAMs and checks their contents through the ports
-[[extra_bench]]
-top      = "wge_sram_hold_tb"
-files    = ["model/wge_model.sv", "tests/wge_sram_hold_tb.sv"]
-plusargs = ["+test=shift", "+test=functional"]
-
-# CMD writes at the first ring_clk edges after rst_n falls, with the core
-# already in reset, each answered and then checked to run exactly once
-[[extra_bench]]
-top      = "wge_reset_cmd_tb"
-files    = ["model/wge_model.sv", "tests/wge_reset_cmd_tb.sv"]
-plusargs = ["+test=edges"]
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -67,7 +49,7 @@ model = ["models/fakeram_256x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own chains are stitched after placement; scan_en is 0 in functional mode, where the SRAM enable gates pass the enables unchanged"
+reason = "the top's own chains are stitched after placement; scan_en is 0 in functional mode"
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -1,5 +1,5 @@
 # ============================================================================
-# wge_top_eco.toml  Sign-off configuration of the SRAM enable ECO
+# wge_top_eco.toml  Sign-off configuration of the ECO on the routed top
 # ============================================================================
 
 include = "signoff/wge_top.limits.toml"
@@ -16,29 +16,33 @@ gds   = "build/wge_top_eco/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # Fill is judged only under the base layers, which are not kept here, so the
-# fill removed beside the new gates is not listed
+# fill removed beside the new cells is not listed. The three flops of the
+# command crossing join the ring_clk tree, and the old request logic that
+# they replace is removed.
 [frozen]
 start  = "build/wge_top/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.5's routed top; the ECO adds a gate and an inverter in front of each SRAM chip enable and moves no cell"
+except = ["u_cmd_cdc.load_last_reg", "u_cmd_cdc.leaving_reg", "u_cmd_cdc.keep_reg", "_27830_", "_27831_"]
+reason = "release 1.5's routed top; the ECO gates each SRAM chip enable with scan_en and rebuilds the ring end of the command crossing, and moves no cell"
 
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
 
+# Ten gates at the SRAMs, three flops and eleven gates in the command crossing
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 24
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# Five enables, five gate outputs, five inverter outputs and the four spine
-# nets that feed the inverters
+# The 41 nets that eco_edit.tcl lists for routing and the two nets of the
+# removed request logic
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 43
 
 # Release 1.5's top slack less 2 ps: setup +30.9 ps at SS, hold +15.5 ps at FF
 [[goal]]
@@ -48,6 +52,7 @@ min = 0.0289
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0135
+
 # ----------------------------------------------------------------------------
 # Gated enables
 # ----------------------------------------------------------------------------
@@ -58,6 +63,14 @@ min = 0.0135
 top      = "wge_sram_hold_tb"
 files    = ["model/wge_model.sv", "tests/wge_sram_hold_tb.sv"]
 plusargs = ["+test=shift", "+test=functional"]
+
+# CMD writes at the first ring_clk edges after a reset falls: with the core
+# already in reset each runs exactly once, and after a ring reset none runs
+# twice
+[[extra_bench]]
+top      = "wge_reset_cmd_tb"
+files    = ["model/wge_model.sv", "tests/wge_reset_cmd_tb.sv"]
+plusargs = ["+test=edges", "+test=ring_short", "+test=ring_skew"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -130,6 +130,11 @@ module wge_reset_cmd_tb;
     // stops a Verilator run at the first one. The run ends with $fatal once
     // every case has reported.
     task automatic finish_run();
+        $display("request toggle: %0d ring_clk edges checked, %0d with the ring end in reset, %0d more in a ring reset, %0d faults",
+                 watched_edges, reset_edges, window_edges, request_errors);
+        if (error_count != 0)
+            $display("errors: %0d from the request toggle, %0d from the other checks",
+                     request_errors, error_count - request_errors);
         if (error_count == 0) begin
             $display("BENCH PASS");
             $finish;
@@ -322,6 +327,66 @@ module wge_reset_cmd_tb;
     endtask
 
     // ========================================================================
+    // Request toggle
+    // ========================================================================
+
+    // The crossing's ring end must hold its request toggle at 0 through its
+    // own reset and never set it from keep across a ring reset, which is
+    // checked here because the end-to-end checks would pass by a margin of
+    // about two clk cycles even if it did.
+    bit    watch_request  = 1'b0;
+    string watched_case   = "before the first case";
+    int    watched_edges  = 0;
+    int    reset_edges    = 0;
+    int    window_edges   = 0;
+    int    request_errors = 0;
+
+    bit end_in_reset   = 1'b0;
+    bit ring_reset_on  = 1'b0;
+    bit keep_before    = 1'b0;
+    bit load_before    = 1'b0;
+    bit node_before    = 1'b0;
+    bit request_before = 1'b0;
+    bit edge_sampled   = 1'b0;
+
+    // Levels ahead of the edge. The window of a ring reset runs from the
+    // first edge that can see ring_rst_n low to the ring end's first edge out
+    // of reset, since that is where keep would set the toggle.
+    always @(posedge ring_clk) begin
+        ring_reset_on  = ring_rst_n !== 1'b1 || dut.node_rst_n !== 1'b1 || (ring_reset_on && end_in_reset);
+        end_in_reset   = dut.u_cmd_cdc.ring_rst_n !== 1'b1;
+        keep_before    = dut.u_cmd_cdc.keep;
+        load_before    = dut.u_cmd_cdc.load;
+        node_before    = dut.node_rst_n;
+        request_before = dut.u_cmd_cdc.request;
+        edge_sampled   = watch_request;
+    end
+
+    function automatic void request_fault(input string message);
+        request_errors++;
+        report($sformatf("%s: %s at the ring_clk edge of %0t (keep %b, load %b, node_rst_n %b)",
+                         watched_case, message, edge_time, keep_before, load_before, node_before));
+    endfunction
+
+    // toggle after the edge
+    always @(negedge ring_clk) begin
+        if (edge_sampled) begin
+            watched_edges++;
+            if (end_in_reset) begin
+                reset_edges++;
+                if (dut.u_cmd_cdc.request !== 1'b0)
+                    request_fault($sformatf("request toggle %b with the crossing's ring end in reset",
+                                            dut.u_cmd_cdc.request));
+            end else if (ring_reset_on) begin
+                window_edges++;
+                if (!load_before && dut.u_cmd_cdc.request !== request_before)
+                    request_fault($sformatf("request toggle %b to %b with no load during a ring reset",
+                                            request_before, dut.u_cmd_cdc.request));
+            end
+        end
+    end
+
+    // ========================================================================
     // Commands
     // ========================================================================
 
@@ -506,6 +571,7 @@ module wge_reset_cmd_tb;
         set_toggles(channel, odd);
         label = $sformatf("case %0d (edge %0d, fall %0.1f ns ahead, toggles at %0d, commands since reset %0d)",
                           index, write_edge, lead, commands_run % 2, commands_run);
+        watched_case = label;
 
         new_planes();
         expected = pass_image(act_plane, grad_plane);
@@ -646,6 +712,7 @@ module wge_reset_cmd_tb;
         wait_idle(1.0, complete);
         label = $sformatf("ring case %0d (edge %0d, ring_rst_n falls %0.1f ns ahead, toggles at %0d)",
                           index, write_edge, lead, commands_run % 2);
+        watched_case = label;
 
         // plane offered throughout, rst_n stays high
         new_planes();
@@ -788,6 +855,435 @@ module wge_reset_cmd_tb;
     endtask
 
     // ========================================================================
+    // Short ring resets
+    // ========================================================================
+
+    localparam int  SHORT_FIRST = 30;
+    localparam int  SHORT_LAST  = 40;
+    localparam int  PHASES      = 5;
+    localparam real PHASE_FIRST = 1.2;
+    localparam real PHASE_STEP  = 2.0;
+    localparam real SKEW_LEAD   = 0.05;
+    localparam int  OFFER_QUIET = 64;
+
+    typedef enum int {NO_SKEW, NODE_FALL, CROSSING_FALL, NODE_RISE, CROSSING_RISE} skew_t;
+    typedef enum int {DROPPED, STARTED_ONCE, STARTED_TWICE, STARTED_PARTLY} start_t;
+
+    typedef struct {
+        int cases;
+        int dropped;
+        int once;
+        int twice;
+        int partly;
+        int toggle;
+        int end_to_end;
+        int failed;
+    } tally_t;
+
+    string reset_names [2] = '{"ring_rst_n alone", "ring_rst_n with rst_n"};
+    string skew_names  [5] = '{"no skew",
+                               "node sync late on the fall",
+                               "crossing sync late on the fall",
+                               "node sync late on the rise",
+                               "crossing sync late on the rise"};
+
+    // ------------------------------------------------------------------------
+    // Synchronizer skew
+    // ------------------------------------------------------------------------
+
+    function automatic bit skew_on_rise(input skew_t skew);
+        return skew == NODE_RISE || skew == CROSSING_RISE;
+    endfunction
+
+    // A first stage resolves a cycle late only if the reset edge lands in its
+    // aperture, so a skewed edge is put 50 ps ahead of a ring edge. For a
+    // skewed rise the fall is placed to suit, which keeps whole-ns lengths.
+    function automatic real skew_lead(input skew_t skew, input int low);
+        if (!skew_on_rise(skew))
+            return SKEW_LEAD;
+        return SKEW_LEAD + real'(low % int'(RING_NS));
+    endfunction
+
+    // node_rst_n, crossing_ring_rst_n
+    function automatic logic [1:0] ring_sync_levels();
+        return {dut.node_rst_n, dut.crossing_ring_rst_n};
+    endfunction
+
+    // Called between a reset edge and the next ring edge. Forces one first
+    // stage to keep its old level through that ring edge, so that it resolves
+    // one edge after the other: both sample the same reset and would always
+    // resolve together in simulation.
+    task automatic late_sample(input skew_t skew);
+        logic [1:0] late;
+        logic [1:0] settled;
+        realtime    reset_edge;
+
+        reset_edge = $realtime;
+        case (skew)
+            NODE_FALL:     force dut.u_ring_reset.sample          = 1'b1;
+            CROSSING_FALL: force dut.u_crossing_ring_reset.sample = 1'b1;
+            NODE_RISE:     force dut.u_ring_reset.sample          = 1'b0;
+            CROSSING_RISE: force dut.u_crossing_ring_reset.sample = 1'b0;
+            default: ;
+        endcase
+        @(posedge ring_clk);
+        if ($realtime - reset_edge < SKEW_LEAD - 0.001 || $realtime - reset_edge > SKEW_LEAD + 0.001)
+            report($sformatf("%s: reset edge %0.3f ns ahead of the ring edge, expected %0.3f",
+                             watched_case, $realtime - reset_edge, SKEW_LEAD));
+        @(negedge ring_clk);
+        case (skew)
+            NODE_FALL, NODE_RISE:         release dut.u_ring_reset.sample;
+            CROSSING_FALL, CROSSING_RISE: release dut.u_crossing_ring_reset.sample;
+            default: ;
+        endcase
+
+        // one edge apart, then together
+        settled = skew_on_rise(skew) ? 2'b11 : 2'b00;
+        late    = skew == NODE_FALL || skew == NODE_RISE ? 2'b10 : 2'b01;
+        @(negedge ring_clk);
+        if (ring_sync_levels() !== (settled ^ late))
+            report($sformatf("%s: node and crossing resets %b one edge after the first, expected %b",
+                             watched_case, ring_sync_levels(), settled ^ late));
+        @(negedge ring_clk);
+        if (ring_sync_levels() !== settled)
+            report($sformatf("%s: node and crossing resets %b two edges after the first, expected %b",
+                             watched_case, ring_sync_levels(), settled));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Cases
+    // ------------------------------------------------------------------------
+
+    // With a lead under half a ring period the write goes out on the falling
+    // edge before the reset falls. It is still sampled at the chosen edge
+    // after the fall.
+    task automatic short_reset(input skew_t skew, input bit with_core, input int write_edge, input real low_ns,
+                               input real lead, input logic [31:0] word, output logic [31:0] answer,
+                               output int answer_edge);
+        @(posedge ring_clk);
+        fork
+            begin
+                #(RING_NS - lead);
+                ring_rst_n = 1'b0;
+                if (with_core)
+                    rst_n = 1'b0;
+                fall_edges = ring_edges;
+
+                #(low_ns);
+                ring_rst_n = 1'b1;
+                if (with_core)
+                    rst_n = 1'b1;
+                rise_edges = ring_edges;
+            end
+            begin
+                repeat (write_edge - 1) @(posedge ring_clk);
+                ring_access(1'b1, CMD, word, answer);
+                answer_edge = ring_edges - fall_edges;
+            end
+            if (skew != NO_SKEW) begin
+                if (skew_on_rise(skew))
+                    @(posedge ring_rst_n);
+                else
+                    @(negedge ring_rst_n);
+                late_sample(skew);
+            end
+        join
+    endtask
+
+    // A reset of the ring side must drop the write it answered, so the plane
+    // is offered twice with no command: a command started by the reset takes
+    // one plane each time it runs. With may_start set, the core may instead
+    // have taken the write just before its end of the crossing went into
+    // reset, and then the pass takes the whole plane at the first offer and
+    // nothing at the second.
+    task automatic short_case(input int index, input skew_t skew, input bit with_core, input bit may_start,
+                              input int write_edge, input real low_ns, input real lead, output start_t start);
+        logic [31:0] word;
+        logic [31:0] answer;
+        logic [31:0] status;
+        bit          idle;
+        bit          complete;
+        int          answer_edge;
+        int          starts;
+        int          taken [2];
+        image_t      expected;
+        int          channel;
+        string       label;
+
+        case_failed = 1'b0;
+        starts      = 0;
+        start       = DROPPED;
+        channel     = (3 * index + 1) % CHANNELS;
+        label = $sformatf("short case %0d (%s, edge %0d, low %0.0f ns, fall %0.2f ns ahead%s)",
+                          index, reset_names[with_core], write_edge, low_ns, lead,
+                          skew == NO_SKEW ? "" : {", ", skew_names[skew]});
+        watched_case = label;
+
+        // idle engine, empty crossing
+        wait_idle(1.0, idle);
+
+        new_planes();
+        word    = pass_command(channel);
+        sent    = '{0, 0};
+        allowed = '{0, 0};
+
+        short_reset(skew, with_core, write_edge, low_ns, lead, word, answer, answer_edge);
+        commands_run = 0;
+        if (with_core)
+            reset_counts();
+        if (answer_edge != write_edge)
+            report($sformatf("%s: CMD write sampled at ring edge %0d after the fall", label, answer_edge));
+        if (answer !== 32'd1)
+            report($sformatf("%s: CMD write answered %h, expected 1", label, answer));
+
+        // first access edge
+        ring_settle();
+        @(posedge ring_clk);
+
+        // plane offered twice, no command
+        for (int n = 0; n < 2; n++) begin
+            sent    = '{0, 0};
+            allowed = '{PIXELS, PIXELS};
+            wait_plane(OFFER_QUIET, complete);
+            withdraw();
+            taken[n] = sent[ACT] + sent[GRAD];
+            if (taken[n] != 0)
+                starts++;
+        end
+
+        if (starts > 1)
+            start = STARTED_TWICE;
+        else if (taken[0] == 2 * PIXELS)
+            start = STARTED_ONCE;
+        else if (starts != 0)
+            start = STARTED_PARTLY;
+
+        if (starts != 0 && !may_start) begin
+            report($sformatf("%s: the dropped write started %0d times (%0d and %0d beats taken at the two offers)",
+                             label, starts, taken[0], taken[1]));
+            recover();
+            return;
+        end
+        if (starts != 0 && start != STARTED_ONCE) begin
+            report($sformatf("%s: the write started %s (%0d and %0d beats taken at the two offers, %0d in a plane)",
+                             label, start == STARTED_TWICE ? "twice" :
+                                    taken[0] != 0      ? "and took part of the plane" : "only at the second offer",
+                             taken[0], taken[1], 2 * PIXELS));
+            recover();
+            return;
+        end
+
+        if (start == STARTED_ONCE) begin
+            // one fold of the started pass, then its readout
+            expected = pass_image(act_plane, grad_plane);
+            passes_done++;
+            wait_idle(1.0, idle);
+            if (!idle) begin
+                $display("%s: started, its fold not counted once", label);
+                recover();
+                return;
+            end
+            check_readout(channel, expected);
+            if (case_failed) begin
+                recover();
+                return;
+            end
+        end else begin
+            // nothing waiting or running
+            wait_status(2.0, status);
+            if (status[19:18] !== 2'b00 || status[7:0] != 8'(passes_done) || status[15:8] != 8'(readouts_done))
+                report($sformatf("%s: STATUS %h after the reset, expected no waiting command, %0d passes and %0d readouts",
+                                 label, status, passes_done, readouts_done));
+        end
+
+        // The command overwrites its channel, so a pass started by the reset
+        // leaves nothing that this model has to carry forward.
+        new_planes();
+        expected = pass_image(act_plane, grad_plane);
+        sent     = '{0, 0};
+        allowed  = '{PIXELS, PIXELS};
+        command_issue(word, 1, complete);
+        if (complete)
+            wait_plane(PASS_LIMIT, complete);
+        if (!complete) begin
+            report($sformatf("%s: the pass after the reset did not run (%0d and %0d beats taken)",
+                             label, sent[ACT], sent[GRAD]));
+            recover();
+            return;
+        end
+
+        // The readout follows the pass at once, without the repeat offer of
+        // close_pass, which would double the run time. A second run of the
+        // pass would hold the readout back, and the next case's offers would
+        // take its plane.
+        passes_done++;
+        check_readout(channel, expected);
+        if (case_failed)
+            recover();
+    endtask
+
+    // Runs one reset, edge and length at each lead and adds a mark per case:
+    // '.' dropped, '1' or '2' started that many times, 'p' started with part
+    // of the plane or only at the second offer, 'x' dropped or started once
+    // but failing a later check, 't' failing only the request toggle check.
+    // Without may_start a '1' is itself a failure.
+    task automatic short_phases(input skew_t skew, input bit with_core, input bit may_start, input int write_edge,
+                                input int low, input int phases, input real first, input real step,
+                                inout int index, inout tally_t tally, inout string marks);
+        start_t start;
+        int     errors_before;
+        int     toggles_before;
+        bit     toggled;
+        bit     broken;
+
+        for (int p = 0; p < phases; p++) begin
+            errors_before  = error_count;
+            toggles_before = request_errors;
+            short_case(index, skew, with_core, may_start, write_edge, real'(low), first + step * p, start);
+            toggled = request_errors != toggles_before;
+            broken  = error_count - errors_before != request_errors - toggles_before;
+            index++;
+            tally.cases++;
+            case (start)
+                DROPPED:       tally.dropped++;
+                STARTED_ONCE:  tally.once++;
+                STARTED_TWICE: tally.twice++;
+                default:       tally.partly++;
+            endcase
+
+            if (start == STARTED_TWICE)
+                marks = {marks, "2"};
+            else if (start == STARTED_PARTLY)
+                marks = {marks, "p"};
+            else if (start == STARTED_ONCE && !may_start)
+                marks = {marks, "1"};
+            else if (broken)
+                marks = {marks, "x"};
+            else if (toggled)
+                marks = {marks, "t"};
+            else
+                marks = {marks, start == STARTED_ONCE ? "1" : "."};
+            tally.toggle     += int'(toggled);
+            tally.end_to_end += int'(broken);
+            tally.failed     += int'(case_failed);
+        end
+    endtask
+
+    function automatic void add_tally(inout tally_t total, input tally_t tally);
+        total.cases      += tally.cases;
+        total.dropped    += tally.dropped;
+        total.once       += tally.once;
+        total.twice      += tally.twice;
+        total.partly     += tally.partly;
+        total.toggle     += tally.toggle;
+        total.end_to_end += tally.end_to_end;
+        total.failed     += tally.failed;
+    endfunction
+
+    function automatic string tally_line(input tally_t tally);
+        return $sformatf("%0d of %0d dropped, %0d started once, %0d twice, %0d partly or late, %0d request toggle faults",
+                         tally.dropped, tally.cases, tally.once, tally.twice, tally.partly, tally.toggle);
+    endfunction
+
+    function automatic string outcome_line(input tally_t tally);
+        return $sformatf("%0d dropped, %0d started once, %0d twice, %0d partly or late",
+                         tally.dropped, tally.once, tally.twice, tally.partly);
+    endfunction
+
+    function automatic string failed_line(input tally_t tally);
+        return $sformatf("%0d cases, %0d failed (%0d by the request toggle check, %0d by the end-to-end checks)",
+                         tally.cases, tally.failed, tally.toggle, tally.end_to_end);
+    endfunction
+
+    // nothing left to start
+    task automatic offer_unasked();
+        sent    = '{0, 0};
+        allowed = '{PIXELS, PIXELS};
+        repeat (OFFER_QUIET) @(negedge clk);
+        withdraw();
+        if (sent[ACT] != 0 || sent[GRAD] != 0)
+            report($sformatf("%0d activation and %0d gradient beats taken after the last case, with no command",
+                             sent[ACT], sent[GRAD]));
+    endtask
+
+    // one line per reset, edge and length
+    task automatic test_ring_short();
+        tally_t tally;
+        tally_t total;
+        string  marks;
+        int     index;
+
+        index = 0;
+        total = '{default: 0};
+        for (int core = 0; core < 2; core++) begin
+            for (int write_edge = 1; write_edge <= 2; write_edge++) begin
+                for (int low = SHORT_FIRST; low <= SHORT_LAST; low++) begin
+                    tally = '{default: 0};
+                    marks = "";
+                    short_phases(NO_SKEW, 1'(core), 1'b0, write_edge, low, PHASES, PHASE_FIRST, PHASE_STEP, index,
+                                 tally, marks);
+                    add_tally(total, tally);
+                    $display("%-21s  edge %0d  low %0d ns: %s  [%s]",
+                             reset_names[core], write_edge, low, tally_line(tally), marks);
+                end
+            end
+        end
+
+        watched_case = "after the last case";
+        offer_unasked();
+        $display("short ring resets: %s", failed_line(total));
+    endtask
+
+    // ========================================================================
+    // Skewed short ring resets
+    // ========================================================================
+
+    // One line per skew, reset and edge, with a mark per length. The no-skew
+    // lines have the fall at the same lead and serve as a reference.
+    //
+    // With the fall less than about two clk cycles ahead of the write's edge,
+    // the core end's request and reset synchronizers can act at the same clk
+    // edge, so the core may take the write a cycle before its end of the
+    // crossing goes into reset. On a ring reset alone that pass runs once to
+    // its end, which is accepted. With rst_n low as well, the core reset
+    // abandons whatever the core took, so there the write must be dropped.
+    task automatic test_ring_skew();
+        tally_t tally;
+        tally_t total;
+        tally_t all;
+        string  marks;
+        int     index;
+
+        index = 0;
+        all   = '{default: 0};
+        $display("map: a mark per length, %0d to %0d ns; the skewed edge, or with no skew the fall, %0.2f ns ahead of a ring edge",
+                 SHORT_FIRST, SHORT_LAST, SKEW_LEAD);
+        $display("marks: . dropped, 1 started once, 2 twice, p partly or late, x a later check failed, t request toggle fault");
+
+        for (int s = NO_SKEW; s <= CROSSING_RISE; s++) begin
+            total = '{default: 0};
+            for (int core = 0; core < 2; core++) begin
+                for (int write_edge = 1; write_edge <= 2; write_edge++) begin
+                    tally = '{default: 0};
+                    marks = "";
+                    for (int low = SHORT_FIRST; low <= SHORT_LAST; low++)
+                        short_phases(skew_t'(s), 1'(core), core == 0, write_edge, low, 1, skew_lead(skew_t'(s), low),
+                                     0.0, index, tally, marks);
+                    add_tally(total, tally);
+                    $display("%-30s  %-21s  edge %0d: %s  [%s]",
+                             skew_names[s], reset_names[core], write_edge, tally_line(tally), marks);
+                end
+            end
+            add_tally(all, total);
+            $display("%s: %s; %s", skew_names[s], outcome_line(total), failed_line(total));
+        end
+
+        watched_case = "after the last case";
+        offer_unasked();
+        $display("skewed ring resets: %s; %s", outcome_line(all), failed_line(all));
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -810,9 +1306,12 @@ module wge_reset_cmd_tb;
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         repeat (4) @(negedge ring_clk);
+        watch_request = 1'b1;
 
         case (test_name)
-            "edges": test_edges();
+            "edges":      test_edges();
+            "ring_short": test_ring_short();
+            "ring_skew":  test_ring_skew();
             default: report($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

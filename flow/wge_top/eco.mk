@@ -1,22 +1,23 @@
 # ============================================================================
-# eco.mk  SRAM enable ECO on the routed top
+# eco.mk  ECO on the routed top
 # ============================================================================
 
 # The frozen RTL and scripts rebuild release 1.5's top in $(TOP). The ECO
-# patches a copy of the RTL, synthesises it for the equivalence check, and
-# edits the routed top into $(ECO).
-ECO_RTL   := $(ECO)/rtl
-ECO_PATCH := eco/sram_shift_hold.patch
+# patches a copy of the RTL, in the order listed, synthesises it for the
+# equivalence check, and edits the routed top into $(ECO).
+ECO_RTL     := $(ECO)/rtl
+ECO_PATCHES := eco/sram_shift_hold.patch eco/command_crossing.patch
 
 # ----------------------------------------------------------------------------
 # Patched RTL and its synthesis
 # ----------------------------------------------------------------------------
 
-$(ECO_RTL)/patched: $(call src,$(RTL) $(ECO_PATCH))
+$(ECO_RTL)/patched: $(call src,$(RTL) $(ECO_PATCHES))
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_RTL)
 	cp $(RTL) $(ECO_RTL)/
-	patch -d $(ECO) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -d $(ECO) -p1 --no-backup-if-mismatch < $$patch_file || exit 1; done
 	touch $@
 
 ECO_TOP_RTL := $(filter-out $(ECO_RTL)/wge_tile.v,$(addprefix $(ECO_RTL)/,$(notdir $(RTL))))
@@ -34,10 +35,11 @@ eco-synth: $(ECO)/1_synth.v
 # Stages on the routed top
 # ----------------------------------------------------------------------------
 
-# Gates placed and connected, the changed nets' wires removed
-$(ECO)/1_edit.odb $(ECO)/1_edit.def $(ECO)/eco_nets.txt &: $(TOP)/6_final.odb $(call src,flow/wge_top/eco_sram_shift.tcl) $(TOP_SETUP)
+# Cells placed and connected, the changed nets' wires removed
+$(ECO)/1_edit.odb $(ECO)/1_edit.def $(ECO)/eco_nets.txt $(ECO)/scan_chains.txt &: $(TOP)/6_final.odb $(TOP)/scan_chains.txt \
+    $(call src,flow/wge_top/eco_edit.tcl flow/wge_top/eco_sram_shift.tcl flow/wge_top/eco_cmd_crossing.tcl) $(TOP_SETUP)
 	@mkdir -p $(ECO)/logs
-	$(OPENROAD) flow/wge_top/eco_sram_shift.tcl 2>&1 | tee $(ECO)/logs/1_edit.log
+	$(OPENROAD) flow/wge_top/eco_edit.tcl 2>&1 | tee $(ECO)/logs/1_edit.log
 
 # The changed nets routed with every other wire held, spliced into the edited
 # top and checked, in rounds until no rule violation touches them

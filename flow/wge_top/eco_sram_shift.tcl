@@ -2,31 +2,11 @@
 # eco_sram_shift.tcl  SRAM chip enables held low in scan shift
 # ============================================================================
 
-source flow/wge_top/setup.tcl
+# Sourced by eco_edit.tcl. Each SRAM's ce_in passes an AND gate whose second
+# input is scan_en inverted.
 
-set start    build/wge_top/6_final.odb
-set eco      build/wge_top_eco
 set inverter INVx1_ASAP7_75t_R
 set gate     AND2x2_ASAP7_75t_R
-
-read_db $start
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-file mkdir $eco/reports
-
-proc um {value} {
-    global dbu
-    return [expr {double($value) / $dbu}]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
 
 # ----------------------------------------------------------------------------
 # SRAM enable pins
@@ -111,9 +91,6 @@ foreach macro $macros {
     dict set nearest $macro [list $spine $spine_distance]
 }
 
-set changed {}
-set added   {}
-set places  {}
 foreach macro $macros {
     set name    [regsub {\.u_macro$} [$macro getName] {}]
     set pin     [$macro findITerm ce_in]
@@ -162,74 +139,3 @@ foreach macro $macros {
     lappend places [list $gate_inst [expr {$x + [$inverter_master getWidth]}] $y]
 }
 
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-# Fill within a few rows and microns of each gate's place makes room; the
-# finishing step fills again around the new cells
-set window_x [expr {round(6.0 * $dbu)}]
-set window_y [expr {3 * $row_height}]
-set removed 0
-foreach place $places {
-    lassign $place inst x y
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
-        lassign [$other getLocation] other_x other_y
-        if {abs($other_x - $x) <= $window_x && abs($other_y - $y) <= $window_y} {
-            odb::dbInst_destroy $other
-            incr removed
-        }
-    }
-}
-utl::info FLW 304 "$removed fill cells removed beside the SRAM enable pins"
-
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-foreach place $places {
-    lassign $place inst x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Supplies of the new cells
-global_connect
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL"} {
-            utl::error FLW 305 "[$inst getName]/[[$iterm getMTerm] getName] on no net"
-        }
-    }
-    lassign [$inst getLocation] x y
-    utl::info FLW 306 [format "%s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
-}
-
-# ----------------------------------------------------------------------------
-# Changed nets
-# ----------------------------------------------------------------------------
-
-# Their wires go, so that only they are routed again
-set handle [open $eco/eco_nets.txt w]
-set names [lsort -unique [lmap net $changed {$net getName}]]
-foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    puts $handle $name
-}
-close $handle
-utl::info FLW 307 "[llength $names] nets to route, listed in $eco/eco_nets.txt"
-
-write_db  $eco/1_edit.odb
-write_def $eco/1_edit.def

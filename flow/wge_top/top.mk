@@ -3,6 +3,7 @@
 # ============================================================================
 
 TOP        := build/wge_top
+ECO        := build/wge_top_eco
 TILE_VIEWS := build/wge_tile/views
 TILE_RTL   := $(RTL_DIR)/wge_tile.v
 TOP_RTL    := $(filter-out $(TILE_RTL),$(RTL))
@@ -126,8 +127,9 @@ clean-top:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# RELEASE_TOP can name another top's build folder
-RELEASE_TOP  ?= $(TOP)
+# The top's hand-off comes from the ECO's database, which holds the SRAM
+# enable gates; RELEASE_TOP=$(TOP) gives release 1.5's
+RELEASE_TOP  ?= $(ECO)
 TOP_VIEWS    := $(RELEASE_TOP)/views
 TOP_ABSTRACT := $(RELEASE_TOP)/6_final.odb $(RELEASE_TOP)/6_final.spef $(SRAM_LIBS) \
                 $(call src,flow/wge_top/abstract.tcl flow/lib/model_arcs.tcl flow/lib/model_drive.tcl constraints/wge_top_func.sdc)
