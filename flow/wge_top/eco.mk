@@ -35,8 +35,9 @@ eco-synth: $(ECO)/1_synth.v
 # Stages on the routed top
 # ----------------------------------------------------------------------------
 
-# Cells placed and connected, the changed nets' wires removed
-$(ECO)/1_edit.odb $(ECO)/1_edit.def $(ECO)/eco_nets.txt $(ECO)/scan_chains.txt &: $(TOP)/6_final.odb $(TOP)/scan_chains.txt \
+# Cells placed and connected, the changed nets' wires removed. The base's
+# chain listing comes with its placement, ahead of 6_final.
+$(ECO)/1_edit.odb $(ECO)/1_edit.def $(ECO)/eco_nets.txt $(ECO)/scan_chains.txt &: $(TOP)/6_final.odb \
     $(call src,flow/wge_top/eco_edit.tcl flow/wge_top/eco_sram_shift.tcl flow/wge_top/eco_cmd_crossing.tcl) $(TOP_SETUP)
 	@mkdir -p $(ECO)/logs
 	$(OPENROAD) flow/wge_top/eco_edit.tcl 2>&1 | tee $(ECO)/logs/1_edit.log
