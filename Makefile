@@ -239,7 +239,7 @@ ci: model-test ci-function ci-eco ci-tile ci-early
 include scripts/checks.mk
 include scripts/sram_checks.mk
 
-PROJECT_CHECKS := check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat top-check check-top-floorplan \
+PROJECT_CHECKS := check-scan-tile check-scan-top check-reset-bench check-four-state check-slvt check-skew check-flat top-check check-top-floorplan \
                   check-view-insertion check-model-compare check-abstract check-handoff-sdc \
                   check-sram-shift check-sram-retention check-sram-boundary
 

@@ -28,6 +28,10 @@ check-scan-top:
 	@mkdir -p $(CHECKS)
 	python3 scripts/scan_shift.py top --top-build $(CHECK_TOP) --chains $(CHECK_TOP)/scan_chains.txt 2>&1 | tee $(CHECKS)/scan_top.log
 
+check-reset-bench:
+	@mkdir -p $(CHECKS)
+	RESET_BENCH_RTL=$(CHECK_RTL) bash scripts/reset_bench.sh 2>&1 | tee $(CHECKS)/reset_bench.log
+
 check-four-state:
 	@mkdir -p $(CHECKS)
 	FOUR_STATE_RTL=$(CHECK_RTL) bash scripts/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
@@ -113,5 +117,5 @@ check-top-floorplan:
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_TOP)/6_final.odb $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(CHECKS)/top_floorplan.log
 
-.PHONY: check-scan-tile check-scan-top check-four-state check-slvt check-skew check-flat check-top-floorplan
+.PHONY: check-scan-tile check-scan-top check-reset-bench check-four-state check-slvt check-skew check-flat check-top-floorplan
 .PHONY: check-view-insertion check-model-compare check-abstract

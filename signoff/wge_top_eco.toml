@@ -65,12 +65,13 @@ files    = ["model/wge_model.sv", "tests/wge_sram_hold_tb.sv"]
 plusargs = ["+test=shift", "+test=functional"]
 
 # CMD writes at the first ring_clk edges after a reset falls: with the core
-# already in reset each runs exactly once, and after a ring reset none runs
-# twice
+# already in reset each runs exactly once, and a short ring reset drops each.
+# The runs with probes inside the design, among them ring_skew, are the
+# project check make check-reset-bench, since mutants run on a flat netlist.
 [[extra_bench]]
 top      = "wge_reset_cmd_tb"
 files    = ["model/wge_model.sv", "tests/wge_reset_cmd_tb.sv"]
-plusargs = ["+test=edges", "+test=ring_short", "+test=ring_skew"]
+plusargs = ["+test=edges", "+test=ring_short"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -341,6 +341,10 @@ module wge_reset_cmd_tb;
     int    window_edges   = 0;
     int    request_errors = 0;
 
+    // The probes reach inside the design, so they are built only against the
+    // RTL's hierarchy (scripts/reset_bench.sh). Sign-off runs this bench on a
+    // flattened netlist for its mutants, where they cannot be built.
+`ifdef WGE_RESET_PROBES
     bit end_in_reset   = 1'b0;
     bit ring_reset_on  = 1'b0;
     bit keep_before    = 1'b0;
@@ -385,6 +389,7 @@ module wge_reset_cmd_tb;
             end
         end
     end
+`endif
 
     // ========================================================================
     // Commands
@@ -904,6 +909,7 @@ module wge_reset_cmd_tb;
         return SKEW_LEAD + real'(low % int'(RING_NS));
     endfunction
 
+`ifdef WGE_RESET_PROBES
     // node_rst_n, crossing_ring_rst_n
     function automatic logic [1:0] ring_sync_levels();
         return {dut.node_rst_n, dut.crossing_ring_rst_n};
@@ -949,6 +955,11 @@ module wge_reset_cmd_tb;
             report($sformatf("%s: node and crossing resets %b two edges after the first, expected %b",
                              watched_case, ring_sync_levels(), settled));
     endtask
+`else
+    task automatic late_sample(input skew_t skew);
+        report("run ring_skew forces the reset synchronizers and needs WGE_RESET_PROBES");
+    endtask
+`endif
 
     // ------------------------------------------------------------------------
     // Cases
