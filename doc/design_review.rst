@@ -36,10 +36,15 @@ R5     The combine's use of the loop adder meets    serious   The first gradient
        the next pass's first product for every                16 cycles after the last position of the       back to back
        width up to 7                                          previous pass.
 R6     A reset of one domain alone starts a         serious   Either reset resets both ends of every         ``core_reset``, ``ring_reset``
-       cleared command or replays the last one                crossing, each through its own synchronizer.   in mid-handshake and mid-pass
-                                                              Held data has no reset. Reset pulses last at
-                                                              least three ring cycles. Both clocks run
-                                                              while either reset is low.
+       cleared command or replays the last one                crossing, each through its own synchronizer.   in mid-handshake and mid-pass;
+                                                              Held data has no reset. Reset pulses last at   bench ``wge_reset_cmd_tb``
+                                                              least three ring cycles. Both clocks run       (``ring_short``): writes at the
+                                                              while either reset is low. A command kept      first and second ring edges after
+                                                              through a core reset reaches the request       ``ring_rst_n`` falls, resets of
+                                                              toggle only at the ring end's first edge out   30 to 40 ns, alone and with
+                                                              of reset, after the ring node's reset has      ``rst_n``; (``ring_skew``): the
+                                                              cleared it on a ring reset.                    same with either synchronizer
+                                                                                                             a cycle late
 R7     An odd width needs W + 1 line buffer         serious   The odd last pixel of each row is kept in a    ``wide``: widths 1, 7, 511;
        accesses in W cycles                                   register beside each buffer.                   ``small``: 7 by 7
 R8     A registered ``rd_tready`` repeats a word    minor     ``rd_tready`` drives only the load enables     ``backpressure``: toggling every

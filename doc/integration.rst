@@ -20,8 +20,8 @@ and structure and budgets in the design specification.
 
 ``make handoff`` writes the files of the following table for each level into
 ``build/handoff/<level>/``, where ``<level>`` is ``wge_tile`` or ``wge_top``.
-In release 1.7 the top's files come from a new run of the top from its RTL,
-and the tile's are unchanged since release 1.3.
+The top's files come from the database of the ECO on release 1.5's routed
+top (section 1.2), and the tile's are unchanged since release 1.3.
 
 ================================================  ==============================================================
 File                                              Contents
@@ -51,19 +51,20 @@ it.
 1.2 Builds
 ----------
 
-Release 1.7 is a new run of every level from RTL that holds the SRAM enable
-gates of release 1.6 and the command crossing's fix for a core reset
-(interface specification, section 8.1). The tile's databases equal release
-1.3's. The top was placed, clocked and routed anew, so its layout, netlist,
-chain order, clock arrivals and views differ from release 1.5's and 1.6's.
-Its own figures are given in section 7.1 (the scan positions), section 10
-and the run record "Release 1.7 build". The other figures in these notes were
-not measured again on release 1.7 and remain those of the builds named
-below.
-
-Release 1.6 (commit d6c6efa) was release 1.5 with the SRAM enable ECO on its
-routed top, whose figures equal release 1.5's except those given in the run
-record "SRAM enable ECO on release 1.5's routed top", section 4.
+Release 1.8 is release 1.5 with one ECO on its routed top, which holds the
+SRAM enable gates of release 1.6 (section 7.1) and the command crossing's
+new ring end (interface specification, sections 8.1 and 8.2). ``make``
+rebuilds release 1.5's databases byte for byte and then the ECO. The ECO
+adds 24 cells, removes two, moves none and reroutes 43 nets, every other
+wire and the clock tree of ``clk`` are release 1.5's, and its figures equal
+release 1.6's except those given in the run record "Release 1.8 build".
+Release 1.6 (commit d6c6efa) was release 1.5 with the SRAM enable ECO alone,
+whose figures equal release 1.5's except those given in the run record
+"SRAM enable ECO on release 1.5's routed top", section 4 (top and flat setup
+at SS +30.7 ps in place of +30.9 ps, flat setup at FF +283.9 ps, hold at SS
++25.7 ps, ten more cells). Release 1.7 (commit 2e0df07), a new run of every
+level, is no longer built.
+The figures below that do not name the ECO are therefore release 1.5's.
 
 The figures in these notes are those of release 1.5 (commit 970dd8f). Its
 build (record "Release 1.5 build: make signoff") reproduced the databases
@@ -81,10 +82,6 @@ The runs are listed in the following table.
 =====================================================  ============================================================
 Run                                                    Contents
 =====================================================  ============================================================
-release 1.7 build                                      the new run of both levels, the top's whole run under
-                                                       ``--record``, ``make -j3 signoff`` in the working checkout
-                                                       over that build and the project checks (record "Release
-                                                       1.7 build")
 release 1.6 build                                      ``make -j3 signoff`` in a clean clone of commit d6c6efa:
                                                        release 1.5's levels, the ECO, the hand-off from the ECO's
                                                        top, the three whole runs with ``--release`` and every
@@ -122,7 +119,7 @@ top attempt 1 of release 1.2                           the worst hop pairs from 
 =====================================================  ============================================================
 
 The releases, the builds that made them and their figures are given in
-Tuna-WGE release notes, sections 1 to 11.
+Tuna-WGE release notes, sections 1 to 12.
 
 2 Outline and abstract
 ======================
@@ -266,42 +263,43 @@ at FF, is within the 3% budget.
 
 The arrivals from the ``clk`` pin are listed in the following table, in ps,
 each register taken midway between its early and late arrival, timed flat
-with both levels' netlists and extracted wires, by ``make check-skew`` on
-release 1.7.
+with both levels' netlists and extracted wires, by ``make check-skew`` on the
+release 1.5 candidate (top attempt 13, on the tile of release 1.3). The
+check on release 1.8's top gives the same figures, since the ECO changes no
+``clk`` net.
 
 ======================================  ================  ================
 Figure                                  SS                FF
 ======================================  ================  ================
-top registers (5,670)                   507.1 to 563.9    316.2 to 367.9
-mean over the top registers             535.5             342.4
-spread over the top registers           56.7              51.6
-spread, top registers and tile means    61.8              51.6
-tile registers (12 x 3,484)             528.7 to 588.3    314.9 to 373.3
-mean over the tile registers            552.2             340.0
-tile mean less top mean                 +16.8             -2.4
+top registers (5,670)                   512.2 to 560.7    320.3 to 376.6
+mean over the top registers             544.1             350.4
+spread over the top registers           48.6              56.3
+spread, top registers and tile means    54.1              56.3
+tile registers (12 x 3,484)             526.8 to 585.6    315.2 to 372.2
+mean over the tile registers            553.4             341.2
+tile mean less top mean                 +9.2              -9.2
 spread within one tile (worst)          32.7              20.3
-spread over top and tile registers      81.1 (max 100)    58.4 (max 100)
-tile ``clk`` pins                       319.4 to 343.8    199.7 to 228.4
-slew at the tile ``clk`` pins           18.7 to 104.1     14.5 to 101.4
-SRAM ``clk`` pins                       454.0 to 524.2    287.4 to 342.3
+spread over top and tile registers      73.4 (max 100)    61.3 (max 100)
+tile ``clk`` pins                       322.2 to 345.5    200.0 to 227.4
+slew at the tile ``clk`` pins           18.7 to 98.4      14.5 to 96.0
+SRAM ``clk`` pins                       479.5 to 538.0    296.9 to 353.2
 ======================================  ================  ================
 
 The top's tree drives six tile ``clk`` pins, those of rows 0 and 1 in columns
-1 to 3, with more than the specification's 40 ps of slew (44.7 to 104.1 ps
-at SS). Their tiles' mean insertion is 222.3 to 233.1 ps at SS, against
-215.1 to 218.7 ps for the other six. ``make check-skew`` holds this slew to 40 ps
+1 to 3, with more than the specification's 40 ps of slew (43.4 to 98.4 ps at
+SS). Their tiles' mean insertion is 222.0 to 232.3 ps at SS, against 215.1
+to 218.5 ps for the other six. ``make check-skew`` holds this slew to 40 ps
 at SS and FF and fails on it. The check reads it at the first cell input
 behind the pin, past about 0.56 kohm of the tile's own wire. Timed on the
 tile's view, whose ``clk`` pin is one lumped load of 7.6 fF, the slew at the
-pin itself is about 7 ps lower (32.8 to 91.2 ps on the six pins of release
-1.6). Rerouting
+pin itself is about 7 ps lower (32.8 to 91.2 ps on the six pins). Rerouting
 the six nets on M6 left 76.4 ps. On timing copies, only a clock repeater in
 every tile feeding its inner neighbour, with the tile's first clock buffers
 at its pin, came within 40 ps; it needs a tile change and a rebuild of
 every level (run record "Tile clock edges: trials on release 1.6's top").
 
 The SRAM clock pins are meant to lead the top registers' mean by 50 ps, the
-hold constraint of the SRAMs' view. Their lead in release 1.7 is listed in
+hold constraint of the SRAMs' view. Their lead in the candidate is listed in
 the following table in ps, where a negative lead is a pin that comes after
 the mean. Paths at the SRAMs rest on their typical-only views and are
 estimates.
@@ -309,11 +307,11 @@ estimates.
 ==============  ======  ======
 SRAM            SS      FF
 ==============  ======  ======
-``u_linebuf0``  81.5    54.3
-``u_linebuf1``  57.9    33.4
-``u_store0``    11.3    0.1
-``u_store1``    61.9    50.7
-``u_store2``    74.4    55.0
+``u_linebuf0``  64.4    46.9
+``u_linebuf1``  64.4    40.3
+``u_store0``    6.1     -2.8
+``u_store1``    23.5    13.6
+``u_store2``    64.6    53.5
 ==============  ======  ======
 
 The port budgets count from the clock edge at a reference register, the
@@ -321,9 +319,9 @@ register nearest the mean register arrival of its clock, so the chip
 balances its registers that face the block to the top registers' mean
 arrival. That arrival differs by corner. Each hand-off SDC names its
 reference register and gives the mean arrival at its own corner (section
-5.2). In release 1.7 the mean is 535.5 ps after the ``clk`` pin at SS and
-342.4 ps at FF, and the skew over all ``clk`` registers of both levels is
-81.1 ps at SS and 58.4 ps at FF, within the specification's 100 ps. The
+5.2). In the candidate the mean is 544.1 ps after the ``clk`` pin at SS and
+350.4 ps at FF, and the skew over all ``clk`` registers of both levels is
+73.4 ps at SS and 61.3 ps at FF, within the specification's 100 ps. The
 clock trees of chip and block scale differently between SS, where setup is
 closed, and FF, where the hold budgets are 0 ps, and the offset must be
 checked at both. The clock insertion of the top's timing views is written
@@ -335,9 +333,11 @@ from the same database (section 9).
 ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. Commands and
 status cross by toggle handshakes with held data. The SDC bounds each
 crossing path to 1111 ps without clock latency and sets no hold check on it,
-so the chip needs no phase relation between the clocks. The 134 ``ring_clk``
-registers arrive 164.9 to 179.4 ps after the pin at SS (mean 173.7) and 96.0
-to 106.3 ps at FF (mean 102.2), in the flat timing of release 1.7.
+so the chip needs no phase relation between the clocks. The 135 ``ring_clk``
+registers arrive 165.3 to 179.4 ps after the pin at SS (mean 173.8) and 96.4
+to 106.4 ps at FF (mean 102.4), by ``make check-skew`` on release 1.8. The
+ECO's three ``ring_clk`` flops hang on the leaf of the command crossing's
+request flop.
 
 5 Port timing
 =============
@@ -354,9 +354,7 @@ functional SDC, are listed in the following table in ps, with the worst slack
 of each interface in the top's own timing of the release 1.5 candidate (top
 attempt 13, on the tile of release 1.3). The slacks are those of the "own"
 step of ``make check-model-compare`` (the functional SDC with its derates,
-extracted wires and the tiles' views), setup at SS and hold at FF. On
-release 1.7 the same check passed at SS and FF, and its slacks were not
-tabulated again.
+extracted wires and the tiles' views), setup at SS and hold at FF.
 
 ==================  ========  ======  ======  =======  =======  ========  =======  =========  ========
 Ports               Clock     In max  In min  Out max  Out min  In setup  In hold  Out setup  Out hold
@@ -514,7 +512,8 @@ was waiting when ``rst_n`` fell and clears the status counts and flags. The
 stream masters are reset with ``rst_n`` and hold ``tvalid`` low while it is
 low. A ``CMD`` write that the ring answers with 1 at the first or second
 rising ``ring_clk`` edge after ``rst_n`` falls is kept, and the core runs it
-once it leaves reset (interface specification, section 8.1). The store keeps its contents,
+once it leaves reset (interface specification, section 8.1). A ring reset,
+alone or with ``rst_n``, drops such a write. The store keeps its contents,
 except the words of a fold that was cut short. The ring keeps forwarding and
 answering packets.
 
@@ -532,7 +531,8 @@ The first transfers permitted are the following.
 * After ``rst_n`` rises, a ``CMD`` write is refused (response data 0) up to
   the second rising ``ring_clk`` edge and accepted from the third on, or the
   fourth with synchronizer uncertainty, so the master repeats a refused
-  write. No stream beat is accepted before
+  write. A kept command holds the crossing until the core takes it. No
+  stream beat is accepted before
   the core takes the first command.
 
 The four engines of the chip share one ring. The obligations of the ring
@@ -553,9 +553,12 @@ master are the following.
 ======
 
 All flip-flops are scan flip-flops. Mode ``shift`` holds ``scan_en`` at 1
-with both clocks at 100 MHz. The chains of the release 1.5 candidate (top
-attempt 13, on the tile of release 1.3) are listed below
-(``build/wge_top/scan_chains.txt`` and ``build/wge_tile/scan_chains.txt``).
+with both clocks at 100 MHz. The chains of release 1.8 are listed below
+(``build/wge_top_eco/scan_chains.txt`` and ``build/wge_tile/scan_chains.txt``).
+They are the chains of release 1.5, except that the ECO puts the command
+crossing's three new flops (``u_cmd_cdc.load_last_reg``,
+``u_cmd_cdc.leaving_reg`` and ``u_cmd_cdc.keep_reg``) into chain 15 at
+positions 19 to 21, behind ``u_cmd_cdc.request_reg``.
 
 ===========  ========  ======================================================  ======
 Chains       Clock     Contents                                                Length
@@ -563,7 +566,7 @@ Chains       Clock     Contents                                                L
 0 to 11      clk       stage flop, tile chain ``k`` through the four tiles of  3,486
                        row ``r`` (chain ``4r + k``), stage flop
 12 to 14     clk       ``clk`` registers of the top, three bands west to east  1,882
-15           ring_clk  ``ring_clk`` registers of the top                       132
+15           ring_clk  ``ring_clk`` registers of the top                       135
 tile 0 to 3  clk       registers of one tile, west edge to east edge           871
 ===========  ========  ======================================================  ======
 
@@ -572,8 +575,8 @@ chain inverts at each link except at the stage flops, whose output passes an
 inverter. A full load of chains 0 to 11 takes 3,486 shift cycles, 34.86 us at
 100 MHz. The top's chains 12 to 15 are ordered by clock leaf once the tree is
 built, and each keeps its registers and its ends. ``make check-scan-tile``
-and ``make check-scan-top`` shift through every chain and pass in the
-candidate.
+and ``make check-scan-top`` shift through every chain and pass on release
+1.8.
 
 ``scan_en`` enters at the south edge. A buffer at the south margin beside
 the port drives two spines, one up the feed channel and one up the east
@@ -591,11 +594,10 @@ reset of both domains. No capture mode is defined.
 7.1 SRAMs in shift
 ------------------
 
-The chip enable of each of the five SRAMs is held at 0 while ``scan_en``
-is 1. Each memory wrapper drives its macro's ``ce_in`` with ``ce &
-~scan_en``, in the RTL since release 1.7 and as an ECO on the routed top in
-release 1.6 (run record "SRAM enable ECO on release 1.5's routed top"). A
-scan load therefore neither reads nor writes
+Release 1.6 holds the chip enable of each of the five SRAMs at 0 while
+``scan_en`` is 1. An AND gate in front of each macro's ``ce_in`` takes the
+enable and an inverted copy of ``scan_en`` (run record "SRAM enable ECO on
+release 1.5's routed top"). A scan load therefore neither reads nor writes
 the line buffers or the gradient store, and the shift checks of section 6 of
 that record see ``ce_in`` at 0 at every shift edge. The write enables are
 not gated, because a macro does nothing without its chip enable. In
@@ -608,18 +610,16 @@ addresses during a load, and once more at the last shift edge.
 Each enable still comes from one flop of chain 12 or 14. A capture edge is
 a functional edge, so an enable loaded with 1 accesses its SRAM at that
 edge, and a second capture pulse can load an enable from the random state of
-the design. The enable flops of release 1.7 are listed in the following
-table, with their positions as the gate-level SRAM checks read them on the
-routed netlist.
+the design. The enable flops are listed in the following table.
 
 ===================  =====  ========  ==========================  ==============
 Flop in the netlist  Chain  Position  RTL signal                  SRAM
 ===================  =====  ========  ==========================  ==============
-``linebuf0_ce_reg``  12     1,524     ``u_seq`` ``slot_ce``       ``u_linebuf0``
-``line0_ce_reg``     12     1,501     ``u_line0`` ``out_ce``      ``u_linebuf1``
-``u_store0.ce_reg``  14     945       ``u_fold`` ``store_ce[0]``  ``u_store0``
-``u_store1.ce_reg``  14     892       ``u_fold`` ``store_ce[1]``  ``u_store1``
-``u_store2.ce_reg``  14     137       ``u_fold`` ``store_ce[2]``  ``u_store2``
+``linebuf0_ce_reg``  12     1,589     ``u_seq`` ``slot_ce``       ``u_linebuf0``
+``line0_ce_reg``     12     1,521     ``u_line0`` ``out_ce``      ``u_linebuf1``
+``u_store0.ce_reg``  14     649       ``u_fold`` ``store_ce[0]``  ``u_store0``
+``u_store1.ce_reg``  14     764       ``u_fold`` ``store_ce[1]``  ``u_store1``
+``u_store2.ce_reg``  14     1,700     ``u_fold`` ``store_ce[2]``  ``u_store2``
 ===================  =====  ========  ==========================  ==============
 
 Each macro's ``ce_in`` is the flop's stored value, so a 0 loaded into the
@@ -639,20 +639,20 @@ and the line buffers follows three rules.
 ==============================================  =====  ==============  =================================
 Flop in the netlist                             Chain  Position        Role, value in reset
 ==============================================  =====  ==============  =================================
-``u_core_reset.sample_reg``                     12     0               core synchronizer, first stage, 0
-``u_core_reset.value_reg``                      12     1,881           core synchronizer, second stage, 0
-``u_act_in.rst_n_reg``                          12     1,700           west copy, 0
-``north_rst_n_reg``                             12     1,701           north copy, 0
-``east_rst_n_reg``                              13     1,744           east copy, 0
-``u_core_reset.regional.copy[3].region_reg``    12     1,622           tile row 0 copy, 0
-``u_core_reset.regional.copy[4].region_reg``    12     1,537           tile row 1 copy, 0
-``u_core_reset.regional.copy[5].region_reg``    12     1               tile row 2 copy, 0
-``u_crossing_core_reset.sample_reg``            12     1,880           crossing, core side, first stage, 0
-``u_crossing_core_reset.rst_n_reg``             12     1,879           crossing, core side, second stage, 0
-``u_crossing_ring_reset.sample_reg``            15     81              crossing, ring side, first stage, 0
-``u_crossing_ring_reset.rst_n_reg``             15     80              crossing, ring side, second stage, 0
-``u_ring_reset.sample_reg``                     15     36              ring synchronizer, first stage, 0
-``u_ring_reset.rst_n_reg``                      15     98              ring synchronizer, second stage, 0
+``u_core_reset.sample_reg``                     12     1,714           core synchronizer, first stage, 0
+``u_core_reset.value_reg``                      12     1,713           core synchronizer, second stage, 0
+``u_act_in.rst_n_reg``                          12     1,799           west copy, 0
+``north_rst_n_reg``                             12     1,798           north copy, 0
+``east_rst_n_reg``                              13     180             east copy, 0
+``u_core_reset.regional.copy[3].region_reg``    12     4               tile row 0 copy, 0
+``u_core_reset.regional.copy[4].region_reg``    12     2               tile row 1 copy, 0
+``u_core_reset.regional.copy[5].region_reg``    12     1,832           tile row 2 copy, 0
+``u_crossing_core_reset.sample_reg``            12     1,715           crossing, core side, first stage, 0
+``u_crossing_core_reset.rst_n_reg``             12     1,716           crossing, core side, second stage, 0
+``u_crossing_ring_reset.sample_reg``            15     37              crossing, ring side, first stage, 0
+``u_crossing_ring_reset.rst_n_reg``             15     23              crossing, ring side, second stage, 0
+``u_ring_reset.sample_reg``                     15     100             ring synchronizer, first stage, 0
+``u_ring_reset.rst_n_reg``                      15     101             ring synchronizer, second stage, 0
 ``local_reset_reg`` of each tile                0, 4,  229, 1,100,     tile copy, 1
                                                 8      1,971, 2,842
 ==============================================  =====  ==============  =================================
@@ -671,8 +671,7 @@ logic sees the reset from the fifth edge. Tiles drive no SRAM enable, and
 the fold stays in reset while ``rst_n`` is low, so the tile copies matter to
 the first functional cycles and not to the SRAMs' contents.
 
-Shift power with the gates is given in the run record of the ECO, section 7,
-for release 1.6, and was not measured on release 1.7.
+Shift power with the gates is given in the run record of the ECO, section 7.
 The SRAMs' timing and power views charge the same energy at every clock
 edge whatever ``ce_in`` does, so the SRAMs' share of shift power is not
 modelled there.
@@ -795,36 +794,34 @@ marked.
 10 Open items
 =============
 
-Release 1.7 gives ``SIGNOFF PASS`` at both levels with ``--release`` (28
-checks for the tile, 30 for the top), but it is not signed off, because
-``make check-skew`` fails on it. Six tile ``clk`` pins take 44.7 to 104.1 ps
-of slew at SS and 41.6 to 101.4 ps at FF, against the 40 ps of the
+Release 1.8 is not signed off, because ``make check-skew`` fails on it
+(record "Release 1.8 build" gives the state of its whole runs). Six tile ``clk`` pins take 43.4 to 98.4 ps
+of slew at SS and 40.2 to 96.0 ps at FF, against the 40 ps of the
 specification, section 8.2 (section 4.1). That miss stands in
-``signoff/pending``, and every other project check passes (record "Release
-1.7 build"). The release's clock figures are set against the clock targets
-of the job that redesigned both trees (Tuna-WGE release notes, section 5)
-in the following table.
+``signoff/pending``. The ECO leaves the clock tree of ``clk`` as release 1.5 built
+it, so the clock figures are release 1.5's. They are set against the clock
+targets of the job that redesigned both trees (Tuna-WGE release notes,
+section 5) in the following table.
 
 ====================================  ====================  ==============================  ======
-Target                                Limit                 Release 1.7                     Result
+Target                                Limit                 Release 1.5 candidate           Result
 ====================================  ====================  ==============================  ======
-top registers with the tile means,    40 ps                 61.8 / 51.6 ps (the top's       missed
-SS / FF                                                     registers alone 56.7 / 51.6)
-hop pairs, SS / FF                    the plan's 30 ps      edge pairs 62.3 / 36.1 ps       missed
-                                                            (103 / 2 of 403 beyond),
-                                                            tile-to-tile 30.1 / 24.7 ps
+top registers with the tile means,    40 ps                 54.1 / 56.3 ps (the top's       missed
+SS / FF                                                     registers alone 48.6 / 56.3)
+hop pairs, SS / FF                    the plan's 30 ps      edge pairs 43.1 / 35.1 ps       missed
+                                                            (46 / 2 of 403 beyond),
+                                                            tile-to-tile 20.4 / 23.0 ps
 hold buffers of the tile              700                   808                             missed
-flat hold at FF                       +10 ps                +8.53 ps                        missed
-skew over both levels, SS / FF        80 ps                 81.1 / 58.4 ps                  missed
-tile mean less top mean, SS / FF      within 10 ps          +16.8 / -2.4 ps                 missed
-hold buffers of the top               3,000                 2,653                           met
-clock cells of the top at TT          4.0 mW                1,004 cells, 4.04 mW            missed
+flat hold at FF                       +10 ps                +8.72 ps                        missed
+skew over both levels, SS / FF        80 ps                 73.4 / 61.3 ps                  met
+tile mean less top mean, SS / FF      within 10 ps          +9.2 / -9.2 ps                  met
+hold buffers of the top               3,000                 2,883                           met
+clock cells of the top at TT          4.0 mW                994 cells, 3.98 mW              met
 ====================================  ====================  ==============================  ======
 
-Only four flat paths at FF have less than +10 ps of hold, the worst +8.53
-ps. They are the scan link of section 5.1, one in each of the four
-innermost tiles, and lie inside the tiles, where the top's hold repair does
-not reach.
+Only four flat paths at FF have less than +10 ps of hold. They are the scan
+link of section 5.1, one in each of the four innermost tiles, and lie
+inside the tiles, where the top's hold repair does not reach.
 
 The items below are the project's own limits, beside those of the views in
 section 9.
@@ -834,13 +831,13 @@ Item                State
 ==================  ======================================================================
 tile views          ``write_timing_model``'s form, read by the top's flow and sign-off
                     (section 9), and flat timing covers the hop
-tile ``clk`` slew   six tile ``clk`` pins take 44.7 to 104.1 ps of slew at SS, beyond the
+tile ``clk`` slew   six tile ``clk`` pins take 43.4 to 98.4 ps of slew at SS, beyond the
                     specification's 40 ps, and ``make check-skew`` fails on it (section 4.1)
 SRAM power          each SRAM counts at its Liberty power plus 3.0 mW (estimate), and its
                     typical view is read at SS and FF too
 scan capture        no capture mode, and ``scan_en`` is not timed
-not run             on release 1.7: shift power; on every release: dynamic drop, current
-                    density
+not run             on release 1.8: shift power (release 1.6's in the run record of its ECO,
+                    section 7); on every release: dynamic drop, current density
 ==================  ======================================================================
 
 The flow's own grid analysis of the candidate's top, with the timer's

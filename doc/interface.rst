@@ -313,11 +313,12 @@ refuses ``CMD`` writes from the third rising edge of ``ring_clk`` after
 ``rst_n`` rises. A write at the first or second edge after the fall is
 answered before the ring end can know of the reset, while the core may
 already be in reset. If it is accepted, the ring end keeps the command
-through the reset (``STATUS`` bit 18 is 1), and the core takes it and runs
-it once it leaves reset. With one cycle of synchronizer uncertainty the ring
-end refuses from the fourth edge and keeps a write of the second or third
-edge, and a write answered 1 at the first edge is then dropped as a waiting
-command. ``STATUS`` reads valid again once the reset core
+through the reset (``STATUS`` bit 18 is 1) and passes it to the core at its
+first ``ring_clk`` edge out of reset, and the core runs it once. Writes are
+then refused until the core has taken it. With one cycle of synchronizer
+uncertainty the ring end refuses from the fourth edge and keeps a write of
+the second or third edge, and a write answered 1 at the first edge is then
+dropped as a waiting command. ``STATUS`` reads valid again once the reset core
 has sent its status (section 7.2).
 
 8.2 Ring reset alone
@@ -336,9 +337,12 @@ and readout that completed, including one that completed during the reset.
 ring reset began was dropped or started. The master learns it from that
 command's streams. A ``CMD`` write at the first or second rising edge of
 ``ring_clk`` after ``ring_rst_n`` falls reaches a node that is not yet in reset
-and is answered, and the reset then drops it as a waiting command. With
-``clk`` much slower than 900 MHz the core may take it first, and it then runs
-to its end.
+and is answered, and the reset then drops it as a waiting command. If the fall
+lies less than about two ``clk`` cycles before the write's edge, or with
+``clk`` much slower than 900 MHz, the core may take it first, and it then runs
+once to its end. It is never started twice, for any ring reset of 30 ns or
+more, alone or together with ``rst_n``, whichever synchronizer sees the reset
+first.
 
 8.3 First access after a reset
 ------------------------------

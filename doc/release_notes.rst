@@ -68,11 +68,20 @@ Release  Commit   Build                                       Verdict
                                                               at six tile ``clk`` pins; clock
                                                               targets missed as listed in
                                                               section 11.
+1.8      a79954a  release 1.8 build: release 1.5's top      Not signed off. ``SIGNOFF PASS``
+                  rebuilt and the ECO made in the working     for the tile; the tops' whole
+                  checkout, whole runs and project checks     runs and the project checks
+                  over it; ``make -j3 signoff`` in a clean    failed nothing but ``levels``
+                  clone stopped after the tile                (beside the tile's run, passed
+                                                              alone after it) and ``make
+                                                              check-skew``, some still running
+                                                              at the record; clock figures of
+                                                              release 1.6 (section 12).
 =======  =======  ==========================================  ==================================
 
-Release 1.7 is the current release. Releases 1.6, 1.5, 1.4, 1.3, 1.2 and
-1.1 still build at their commits. Release 1.7 was built in the working
-checkout over a ``build/`` that began empty, not in a clean clone.
+Release 1.8 is the current release. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2
+and 1.1 still build at their commits. Releases 1.7 and 1.8 were built in the
+working checkout, not in a clean clone.
 
 2 Release 1.1
 =============
@@ -671,3 +680,71 @@ Shift power and the four-state SRAM checks in Icarus were not run on
 release 1.7. Power and drop at SS and FF were (``make -j2 power-corners``):
 the top with its tiles takes 147.6 mW at SS and 225.0 mW at FF (estimates),
 with 1.55% and 1.41% of drop.
+
+12 Release 1.8
+==============
+
+12.1 Change
+-----------
+
+Release 1.8 mends the command crossing's ring reset case. In release 1.7 a
+``CMD`` write answered 1 at the first or second ``ring_clk`` edge after
+``ring_rst_n`` fell ran twice when the reset lasted 30 to 36 ns, alone or
+with ``rst_n``: the ring end's reset set the request toggle to the flag that
+keeps a command through a core reset, one edge before the ring node's reset
+cleared that flag, and the core end, out of reset by then, saw the toggle
+rise and fall (run record "CMD writes answered as the ring enters reset").
+The toggle now stays 0 through the whole of the ring end's reset, and a
+kept command toggles it at the ring end's first edge out of reset, when a
+ring reset has already cleared the flag, whichever synchronizer saw the
+reset first. The reset bench gains the runs ``ring_short`` and
+``ring_skew``, which fail on release 1.7's RTL.
+
+Release 1.7 laid out its change by a new run of every level, whose clock
+tree missed more targets than release 1.6's. Release 1.8 therefore goes
+back to release 1.6's form: the RTL in ``rtl/`` is release 1.5's, frozen,
+and both changes since then, the SRAM enable gates and the command
+crossing, are ECO patches in ``eco/`` that ``make`` applies to a copy. One
+ECO on release 1.5's routed top (``flow/wge_top/eco_edit.tcl``) adds the
+ten SRAM gates of release 1.6 and the command crossing's three flops and
+eleven gates, removes the two gates of the old request logic and reroutes
+43 nets with every other wire held, so the ``clk`` tree and every other
+net are release 1.5's. The kit's scan flop has M2 pins and obstructions, so
+the ECO places each new cell that has M2 shapes on free sites that no held
+M2 wire or via crosses. The three flops join chain 15 behind the request
+flop.
+
+12.2 Build and figures
+----------------------
+
+Release 1.5's top was rebuilt from ``rtl/`` and equals release 1.5's
+(setup +30.9 ps, hold +15.5 ps, 30,815 cells, the routed picture byte for
+byte). The ECO's figures are listed in the following table against release
+1.6's and 1.7's (run record "Release 1.8 build").
+
+======================================  ================  ================  ================  =================
+Figure                                  Release 1.6       Release 1.7       Release 1.8       Target
+======================================  ================  ================  ================  =================
+Top setup SS / hold FF (whole run)      +30.7 / +15.5 ps  +28.6 / +15.2 ps  +30.7 / +15.5 ps  +10 ps
+Flat setup SS / hold FF                 +30.7 / +8.7 ps   +28.6 / +8.5 ps   +30.7 / +8.7 ps   +10 ps
+Top cells at synthesis                  18,800            18,904            18,713            30,000
+Top with its tiles, TT (estimate)       178.3 mW          178.3 mW          178.3 mW          184 mW
+Slew at six tile ``clk`` pins, SS       43.4 to 98.4 ps   44.7 to 104.1 ps  43.4 to 98.4 ps   40 ps
+Top registers with the tile means, SS   54.1 ps           61.8 ps           54.1 ps           40 ps
+Tile mean less top mean, SS / FF        +9.2 / -9.2 ps    +16.8 / -2.4 ps   +9.2 / -9.2 ps    within 10 ps
+All ``clk`` registers, SS / FF          73.4 / 61.3 ps    81.1 / 58.4 ps    73.4 / 61.3 ps    100 ps, plan 80
+Edge pairs, SS / FF                     43.1 / 35.1 ps    62.3 / 36.1 ps    43.1 / 35.1 ps    plan 30 ps
+Tile-to-tile pairs, SS / FF             20.4 / 23.0 ps    30.1 / 24.7 ps    20.4 / 23.0 ps    plan 30 ps
+Top hold buffers                        2,883             2,653             2,883             3,000
+Top clock cells, TT                     3.98 mW           4.04 mW           3.98 mW           4.0 mW
+======================================  ================  ================  ================  =================
+
+Release 1.8 meets again the three clock targets that release 1.7 missed and
+release 1.6 met, and each listed miss stands at its release 1.6 figure: the
+slew at six tile ``clk`` pins, the top registers' spread with the tile
+means, the plan's 30 ps at the edge pairs, flat hold at FF against +10 ps
+and the tile's 808 hold buffers against 700. The top's clock cells and hold
+buffers were not read again, since the ECO adds no clock cell and no buffer.
+Shift power, the power corners and the four-state SRAM checks were not run
+on release 1.8.
+

@@ -201,7 +201,7 @@ alone can neither start nor replay a command while both clocks run. Either
 clock may be stopped, but both must run while either reset is low. On a core
 reset alone the command crossing's ring end keeps a command that it accepted
 after ``rst_n`` fell, before its synchronizer had seen the reset, and the core
-runs it once out of reset. The status crossing sends the
+runs it once out of reset. A ring reset drops such a command. The status crossing sends the
 core's full status after every reset of the crossing and whenever it differs
 from the last acknowledged copy, and completion is kept as a count, so no
 completion is lost to a reset. ``rst_n`` and ``ring_rst_n`` are each

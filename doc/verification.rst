@@ -35,9 +35,10 @@ A run is selected with ``+test=NAME`` and passes when its last line is
 ``BENCH PASS``. A watchdog ends a run that hangs with ``BENCH FAIL``. The
 eleven runs take about 7 s of simulation together.
 
-Two benches of the project's own stand beside the locked bench in the top's
-sign-off configuration. The command counts them for mutants and coverage
-outside a release only.
+Two benches of the project's own stand beside the locked bench in the
+sign-off configuration of the ECO's top, whose RTL holds the changes that
+they test. The command counts them for mutants and coverage outside a
+release only.
 
 The locked bench holds ``scan_en`` at 0. The SRAM hold bench
 (``tests/wge_sram_hold_tb.sv``, top ``wge_sram_hold_tb``) checks the gates
@@ -62,6 +63,29 @@ edges after ``ring_rst_n`` falls, with ``rst_n`` high, where the command must
 either run to its end once or never start. The bench fails on the RTL of
 release 1.6, where each write at the first two edges after ``rst_n`` falls is
 answered 1 and never runs (run record "CMD writes answered as the core enters
+reset").
+
+Run ``ring_short`` writes at the first or second ``ring_clk`` edge after
+``ring_rst_n`` falls, alone or together with ``rst_n``, with resets of 30 to
+40 ns in 1 ns steps and the fall 1.2 to 9.2 ns ahead of the first edge in
+2 ns steps (220 cases). After the reset it offers the pass's plane twice
+with no command and expects no beat to be taken, then checks ``STATUS`` and
+runs one fresh command against the model. Run ``ring_skew`` makes the same
+writes with the fall, or the rise, 50 ps before a ``ring_clk`` edge, where
+one of the two ring-side reset synchronizers is forced to see it one edge
+late, beside a reference without skew. There the core may take the write
+before its reset acts, so a case passes when the write is dropped or runs
+once to its end (interface specification, section 8.2). In both runs, and in
+``edges``, an assertion checks at every ``ring_clk`` edge that the command
+crossing's request toggle stays 0 while its ring end is in reset, and that it
+does not change without a load during a ring reset. The assertion and
+``ring_skew``'s forces reach inside ``wge_top``, so they are built only with
+``WGE_RESET_PROBES`` against the RTL, by the project check ``make
+check-reset-bench``. The sign-off configuration runs ``edges`` and
+``ring_short`` without them, since its mutant runs build the bench on a
+flattened netlist. Both runs fail on the RTL
+of release 1.7, where a write at those edges runs twice after a ring reset
+of 30 to 36 ns (run record "CMD writes answered as the ring enters
 reset").
 
 2 Runs
@@ -190,6 +214,16 @@ its case cannot arise in functional mode. The numbers above are those of the
 draw before the top's scan stage registers and regional reset copies were
 added to the RTL. In the draw of the present RTL the same two changes survive
 as mutants 11 and 104, and the totals are unchanged.
+
+The draw of the ECO's patched RTL, judged by the locked bench alone in
+release 1.8's whole run with ``--release``, leaves mutants 12 and 106 (the
+same two changes) and mutant 93, ``~ring_rst_n | leaving`` stuck at 0 in the
+command crossing's kept term. That mutant drops every command kept through a
+core reset, which the locked bench never writes at the first ring edges after
+``rst_n`` falls. The reset bench's run ``edges`` expects each such command to
+run once, and it counts for mutants outside a release only: in CI's run of
+the same configuration, with the reset bench and the SRAM hold bench,
+mutant 93 is caught and only mutants 12 and 106 survive.
 
 Mutants 10 and 94 let a stream take its last beat while an earlier readout
 still runs. They are caught by the check of the last beat in section 1, which

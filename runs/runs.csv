@@ -121,3 +121,5 @@ clock_trial_wide,wge_top_eco,3,6_final,30825,82437.4,490.752 x 285.120,0.590,30.
 clock_trial_six,wge_top_eco,3,6_final,30825,82437.4,490.752 x 285.120,0.590,30.7,0.0,15.5,clock_edges_trials.rst,,
 release_1_7_build,wge_top,3,6_final,30732,82426.6,490.752 x 285.120,0.590,28.6,0.0,15.2,release_1_7_build.rst,,0
 release_1_7_build,wge_tile,3,6_final,27707,3641.4,73.008 x 86.400,0.581,23.8,0.0,11.0,release_1_7_build.rst,,0
+release_1_8_build,wge_top,3,6_final,30815,82436.8,490.752 x 285.120,0.590,30.9,0.0,15.5,release_1_8_build.rst,,0
+release_1_8_build,wge_top_eco,3,6_final,30837,82439.4,490.752 x 285.120,0.590,30.7,0.0,15.5,release_1_8_build.rst,,0
