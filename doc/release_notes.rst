@@ -69,14 +69,15 @@ Release  Commit   Build                                       Verdict
                                                               targets missed as listed in
                                                               section 11.
 1.8      a79954a  release 1.8 build: release 1.5's top      Not signed off. ``SIGNOFF PASS``
-                  rebuilt and the ECO made in the working     for the tile; the tops' whole
-                  checkout, whole runs and project checks     runs and the project checks
-                  over it; ``make -j3 signoff`` in a clean    failed nothing but ``levels``
-                  clone stopped after the tile                (beside the tile's run, passed
-                                                              alone after it) and ``make
-                                                              check-skew``, some still running
-                                                              at the record; clock figures of
-                                                              release 1.6 (section 12).
+                  rebuilt and the ECO made in the working     for the tile and the ECO's top;
+                  checkout, whole runs and project checks     release 1.5's top failed only
+                  over it; ``make -j3 signoff`` in a clean    ``levels`` (beside the tile's
+                  clone stopped after the tile                run, passed alone after it);
+                                                              every project check but ``make
+                                                              check-skew``, the SRAM boundary
+                                                              check still running at the
+                                                              record; clock figures of release
+                                                              1.6 (section 12).
 =======  =======  ==========================================  ==================================
 
 Release 1.8 is the current release. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2

@@ -110,12 +110,11 @@ longer matched the restored ``rtl/``. The tile's new run gave ``SIGNOFF PASS
 wge_tile: 28 passed`` (``record`` 16 of 16). ``levels`` then passed for both
 tops in runs of their own (``--only levels``). The command's lines are in
 ``runs/wge_tile_release18.txt``, ``runs/wge_top_release18.txt`` and
-``runs/wge_top_eco_release18.txt``. The ECO's whole run with ``--release`` had passed 27
-checks when this was written, among them ``bench``, ``coverage``,
-``mutants`` (the locked bench alone; survivors 12, 93 and 106, section 4 of
-Tuna-WGE verification), ``gatesim``, ``equiv``, ``frozen``, ``routing``,
-``slack``, ``power`` and ``ir``, with none failed, while ``drc``,
-``levels``, ``goals`` and ``record`` had not ended.
+``runs/wge_top_eco_release18.txt``. The ECO's whole run with ``--release`` gave ``SIGNOFF
+PASS wge_top_eco: 31 passed``, its ``levels`` after the tile's new run had
+ended, ``record`` 17 of 17, ``goals`` 7 of 7 and ``mutants`` with the locked
+bench alone (survivors 12, 93 and 106, section 4 of Tuna-WGE
+verification).
 
 5 Project checks
 ----------------

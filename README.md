@@ -29,9 +29,8 @@ figure. The build ran in the working checkout (record "Release 1.8 build"):
 the tile's whole run with `--release` gave `SIGNOFF PASS` (28 checks);
 release 1.5's top passed every check of its whole run with `--release` but
 `levels`, which it ran beside the tile's new run and passed in a run of its
-own after it; the ECO's whole run with `--release` had passed 27 checks and
-failed none when this was written, with `drc`, `goals` and `record` still
-running, and its `levels` passed alone; and every project check that had
+own after it; the ECO's whole run with `--release` gave `SIGNOFF PASS`
+(31 checks); and every project check that had
 ended passed but `check-skew`, with `check-sram-boundary` still running. `make -j3 signoff` in a clean clone of commit 2ea6a1b gave
 `SIGNOFF PASS` for the tile and rebuilt the top's stages through global
 routing byte for byte, and was then stopped, since it could not end within
@@ -73,7 +72,7 @@ are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run |
-| Top sign-off (every check), release 1.5's top and the ECO's | `SIGNOFF PASS` | release 1.5's top: every check passed with `--release` but `levels`, run beside the tile's new run, which passed alone after it; the ECO's top: 27 checks passed and none failed, `drc`, `goals` and `record` still running at this writing, `levels` passed alone | top and ECO whole runs |
+| Top sign-off (every check), release 1.5's top and the ECO's | `SIGNOFF PASS` | release 1.5's top: every check passed with `--release` but `levels`, run beside the tile's new run, which passed alone after it; the ECO's top: `SIGNOFF PASS`, 31 checks with `--release` | top and ECO whole runs |
 | ECO against release 1.5's routed top | `[frozen]` ports, pins, pin order, outline, clock tree, placement (the three new flops and the two removed gates listed); at most 24 cells added, none moved, at most 43 nets rerouted; top timing at least release 1.5's less 2 ps | pass: 24 cells added, 0 moved, 2 removed, 43 nets rerouted; top setup +30.7 ps (at least +28.9), hold +15.5 ps (+13.5); flat setup +30.7 ps, flat hold at FF +8.7 ps, as release 1.6 | ECO whole run (`frozen`, `goals`), `make check-flat` |
 | Equivalence of the ECO's top with the patched RTL | every register and output | 5,805 of 5,805 registers, 113 of 113 outputs, with `scan_en` at 0 | ECO whole run (`equiv`) |
 | CMD writes as the core enters reset | every write answered 1 runs exactly once (interface, section 8.1) | pass: 16 writes at the first two ring edges after `rst_n` falls answered 1 and run once, writes from the third edge refused | reset bench, run `edges` |
