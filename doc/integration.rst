@@ -51,7 +51,7 @@ it.
 1.2 Builds
 ----------
 
-Release 1.8 is release 1.5 with one ECO on its routed top, which holds the
+Release 1.8 (commit 4566bb6) is release 1.5 with one ECO on its routed top, which holds the
 SRAM enable gates of release 1.6 (section 7.1) and the command crossing's
 new ring end (interface specification, sections 8.1 and 8.2). ``make``
 rebuilds release 1.5's databases byte for byte and then the ECO. The ECO
@@ -82,6 +82,12 @@ The runs are listed in the following table.
 =====================================================  ============================================================
 Run                                                    Contents
 =====================================================  ============================================================
+release 1.8 build                                      ``make -j4 signoff`` in a clean clone of commit 4566bb6:
+                                                       release 1.5's levels, the ECO, the hand-off from the ECO's
+                                                       top, the three whole runs with ``--release`` (``SIGNOFF
+                                                       PASS``: 28, 30 and 31 checks) and every project check on
+                                                       the ECO's top, all passed but ``check-skew`` (run record
+                                                       "Release 1.8 build", section 6)
 release 1.6 build                                      ``make -j3 signoff`` in a clean clone of commit d6c6efa:
                                                        release 1.5's levels, the ECO, the hand-off from the ECO's
                                                        top, the three whole runs with ``--release`` and every
@@ -794,8 +800,9 @@ marked.
 10 Open items
 =============
 
-Release 1.8 is not signed off, because ``make check-skew`` fails on it
-(record "Release 1.8 build" gives the state of its whole runs). Six tile ``clk`` pins take 43.4 to 98.4 ps
+Release 1.8 is not signed off, because ``make check-skew`` fails on it;
+every other check of its sign-off run passed (record "Release 1.8 build",
+section 6). Six tile ``clk`` pins take 43.4 to 98.4 ps
 of slew at SS and 40.2 to 96.0 ps at FF, against the 40 ps of the
 specification, section 8.2 (section 4.1). That miss stands in
 ``signoff/pending``. The ECO leaves the clock tree of ``clk`` as release 1.5 built

@@ -68,21 +68,19 @@ Release  Commit   Build                                       Verdict
                                                               at six tile ``clk`` pins; clock
                                                               targets missed as listed in
                                                               section 11.
-1.8      a79954a  release 1.8 build: release 1.5's top      Not signed off. ``SIGNOFF PASS``
-                  rebuilt and the ECO made in the working     for the tile and the ECO's top;
-                  checkout, whole runs and project checks     release 1.5's top failed only
-                  over it; ``make -j3 signoff`` in a clean    ``levels`` (beside the tile's
-                  clone stopped after the tile                run, passed alone after it);
-                                                              every project check but ``make
-                                                              check-skew``, the SRAM boundary
-                                                              check still running at the
-                                                              record; clock figures of release
-                                                              1.6 (section 12).
+1.8      4566bb6  release 1.8 build: ``make -j4 signoff``     Not signed off. ``SIGNOFF PASS``
+                  in a clean clone of commit 4566bb6, whose   with ``--release`` for the tile,
+                  databases equal those of the build in the   release 1.5's top and the ECO's
+                  working checkout                            top, and every project check but
+                                                              ``make check-skew``, which fails
+                                                              at six tile ``clk`` pins; clock
+                                                              figures of release 1.6 (section
+                                                              12).
 =======  =======  ==========================================  ==================================
 
 Release 1.8 is the current release. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2
-and 1.1 still build at their commits. Releases 1.7 and 1.8 were built in the
-working checkout, not in a clean clone.
+and 1.1 still build at their commits. Release 1.7 was built in the working
+checkout, not in a clean clone.
 
 2 Release 1.1
 =============
@@ -748,4 +746,13 @@ and the tile's 808 hold buffers against 700. The top's clock cells and hold
 buffers were not read again, since the ECO adds no clock cell and no buffer.
 Shift power, the power corners and the four-state SRAM checks were not run
 on release 1.8.
+
+``make -j4 signoff`` in a clean clone of commit 4566bb6, with ``build/``
+empty, judged release 1.8 in one run of 279.8 min (run record "Release 1.8
+build", section 6). It rebuilt every database of the working build byte for
+byte and gave ``SIGNOFF PASS`` with ``--release`` for the tile (28 checks),
+release 1.5's top (30 checks) and the ECO's top (31 checks, ``frozen`` 7 of
+7, ``goals`` 7 of 7). Every project check passed but ``check-skew``, among
+them the reset bench with its probes and the three SRAM checks, and
+``make`` exited with status 2 on that check alone. Release 1.8 is commit 4566bb6.
 

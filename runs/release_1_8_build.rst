@@ -22,7 +22,8 @@ which equals release 1.3's, since the tile's RTL and scripts did not change.
 ``make top-final`` rebuilt release 1.5's top from its RTL (22:07 to 00:30
 UTC), ``make eco-final`` made the ECO (00:30 to 00:55), and ``make
 handoff``, the whole runs and the project checks followed, beside the bench
-work, CI and a ``make -j3 signoff`` in a clean clone that was stopped
+work, CI and a ``make -j3 signoff`` in a clean clone that was stopped.
+``make -j4 signoff`` in a clean clone then judged release 1.8 in one run
 (section 6).
 
 2 Release 1.5's top
@@ -122,7 +123,8 @@ verification).
 ``make signoff-checks`` in the working checkout judged the ECO's top. Every
 check that had ended when this was written passed but ``check-skew``, which
 fails on its slew verdict at SS and FF; ``check-sram-boundary`` was still
-running. The verdict lines follow.
+running, and it passed in the sign-off run (section 6). The verdict lines
+follow.
 
 ::
 
@@ -177,8 +179,7 @@ Tile mean less top mean, SS / FF        +9.2 / -9.2 ps    +16.8 / -2.4 ps   +9.2
 All ``clk`` registers, SS / FF          73.4 / 61.3 ps    81.1 / 58.4 ps    73.4 / 61.3 ps    100 ps, plan 80
 Top clock cells, TT                     3.98 mW           4.04 mW           3.98 mW           4.0 mW
 Top registers with the tile means, SS   54.1 ps           61.8 ps           54.1 ps           40 ps
-Edge pairs, SS                          43.1 ps, 46 over  62.3 ps, 103 over 43.1 ps, 46 over  plan 30 ps
-                                        30 ps             30 ps             30 ps
+Edge pairs, SS, pairs over 30 ps        43.1 ps, 46       62.3 ps, 103      43.1 ps, 46       plan 30 ps
 Tile-to-tile pairs, SS / FF             20.4 / 23.0 ps    30.1 / 24.7 ps    20.4 / 23.0 ps    plan 30 ps
 Slew at the six tile ``clk`` pins, SS   43.4 to 98.4 ps   44.7 to 104.1 ps  43.4 to 98.4 ps   40 ps
 Flat hold at FF                         +8.7 ps           +8.5 ps           +8.7 ps           +10 ps
@@ -189,19 +190,55 @@ The top's clock cells were not read again on release 1.8: the ECO adds three
 1.5's. The 135 ``ring_clk`` registers arrive 165.3 to 179.4 ps after the pin
 at SS (mean 173.8) and 96.4 to 106.4 ps at FF (mean 102.4).
 
-6 Clean clone
--------------
+6 Sign-off run
+--------------
 
-``make -j3 signoff`` began in a clean clone of commit c6a84e0 with
+A first ``make -j3 signoff`` began in a clean clone of commit c6a84e0 with
 ``build/`` empty, stopped at once on a missing rule for the base's chain
 listing, and began again at commit 2ea6a1b at 02:08 UTC. It gave ``SIGNOFF
-PASS wge_tile: 28 passed`` with ``--release``, and its top stages up to
-global routing equal the working build's byte for byte (``1_synth.v``,
-``3_place.odb``, ``4_cts.odb``, ``4_eco.odb``, ``5_1_grt.odb`` and the chain
-listing). It was stopped at 03:20 in the top's detailed routing, since it
-could not end within the session, to leave the cores to CI. Release 1.8 is
-therefore not yet judged in one run of ``make signoff`` from a clean
-checkout.
+PASS wge_tile: 28 passed`` with ``--release``, rebuilt the top's stages up
+to global routing byte for byte, and was stopped at 03:20 in the top's
+detailed routing, since it could not end in the time left.
+
+The sign-off run of release 1.8 is ``make -j4 signoff`` in a clean clone of
+commit 4566bb6 with ``build/`` empty at the start, from 04:49 to 09:29 UTC
+(279.8 min). Release 1.8 is commit 4566bb6, and the commits from a79954a,
+where the layout inputs last changed, to 4566bb6 change only documents, run
+records and the text of the pending row. ``-j4`` in place of ``-j3`` leaves make a
+free job slot, so that a second project check runs beside the first while
+the two tops' whole runs go on. The run's
+databases equal the working build's byte for byte: the tile's
+``6_final.odb``, the top's ``1_synth.v``, ``3_place.odb``, ``4_cts.odb``,
+``5_1_grt.odb``, ``5_route.odb``, ``6_final.odb``, ``6_final.v`` and chain
+listing, and the ECO's ``1_edit.odb``, ``eco_nets.txt``, chain listing,
+``6_final.odb`` and ``6_final.v`` (compared by MD5). ``make`` exited with
+status 2, on ``check-skew`` alone. The verdicts are listed in the following
+table, and the command's check lines are in ``runs/wge_tile_signoff18.txt``,
+``runs/wge_top_signoff18.txt``, ``runs/wge_top_eco_signoff18.txt`` and
+``runs/checks_signoff18.txt``.
+
+==================================  ============================================================
+Part                                Verdict
+==================================  ============================================================
+tile whole run, ``--release``       ``SIGNOFF PASS wge_tile: 28 passed``, ``record`` 16 of 16;
+                                    mutant survivor 94 (Tuna-WGE verification, section 4)
+release 1.5's top, ``--release``    ``SIGNOFF PASS wge_top: 30 passed``, ``levels`` and
+                                    ``record`` (17 of 17) after the tile's run; survivors 11
+                                    and 104 (the locked bench's numbering on ``rtl/``)
+ECO's top, ``--release``            ``SIGNOFF PASS wge_top_eco: 31 passed``, ``frozen`` 7 of 7,
+                                    ``goals`` 7 of 7, ``record`` 17 of 17; survivors 12, 93
+                                    and 106
+project checks on the ECO's top     every check passed but ``check-skew``, which fails on its
+                                    slew verdict at SS and FF (six tile ``clk`` pins, 43.4 to
+                                    98.4 ps at SS, 40.2 to 96.0 ps at FF); ``check-sram-boundary``
+                                    passed (no access at 52 watched edges)
+==================================  ============================================================
+
+The project checks give the figures of section 5: flat setup +30.7 ps and
+hold +25.7 ps at SS, setup +283.9 ps and hold +8.7 ps at FF; all ``clk``
+registers 73.4 ps at SS, tile mean less top mean +9.2 ps, top registers with
+the tile means 54.1 ps. The two tops' whole runs took 3,212 s and 3,241 s
+with ``-j 8`` each, ``drc`` the longest check in both.
 
 7 Not run
 ---------

@@ -25,19 +25,14 @@ release 1.3's, unchanged.
 Release 1.8 is not signed off. `make check-skew` fails on the slew at six
 tile `clk` pins (43.4 to 98.4 ps at SS against 40 ps), the miss that
 release 1.6 carried and that stands in `signoff/pending` with this best
-figure. The build ran in the working checkout (record "Release 1.8 build"):
-the tile's whole run with `--release` gave `SIGNOFF PASS` (28 checks);
-release 1.5's top passed every check of its whole run with `--release` but
-`levels`, which it ran beside the tile's new run and passed in a run of its
-own after it; the ECO's whole run with `--release` gave `SIGNOFF PASS`
-(31 checks); and every project check that had
-ended passed but `check-skew`, with `check-sram-boundary` still running. `make -j3 signoff` in a clean clone of commit 2ea6a1b gave
-`SIGNOFF PASS` for the tile and rebuilt the top's stages through global
-routing byte for byte, and was then stopped, since it could not end within
-the session. Release 1.8 is therefore not yet judged in one run of `make
-signoff` from a clean checkout, which is the next work. The commits after
-2ea6a1b add the reset bench's probe build (`make check-reset-bench`) and
-change no layout input.
+figure. Everything else passes in the sign-off run, `make -j4 signoff` in a
+clean clone of commit 4566bb6 with `build/` empty (run record "Release 1.8
+build", section 6; 04:49 to 09:29 UTC on 2026-12-27, 279.8 min): `SIGNOFF
+PASS` with `--release` for the tile (28 checks), release 1.5's top (30
+checks) and the ECO's top (31 checks), and every project check but
+`check-skew`, so `make` exits with status 2 on that check alone. The run's
+databases equal the working build's byte for byte. Release 1.8 is commit
+4566bb6; the commits after it change only documents and run records.
 
 The ECO's RTL is `rtl/` with the patches `eco/sram_shift_hold.patch` and
 `eco/command_crossing.patch` applied in that order, which `make` writes to
@@ -64,7 +59,8 @@ Tuna-WGE release notes.
 ## Targets and results
 
 The targets are listed against the results of release 1.8 in the following
-table, from the release 1.8 build unless the run column names another. The
+table, from the release 1.8 sign-off run (run record "Release 1.8 build",
+section 6) unless the run column names another. The
 top's figures are those of the ECO's top, which the hand-off and the project
 checks take. SRAM paths and power rest on the SRAMs' typical-only views and
 are estimates.
@@ -72,12 +68,12 @@ are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off (every check) | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with `--release` | tile whole run |
-| Top sign-off (every check), release 1.5's top and the ECO's | `SIGNOFF PASS` | release 1.5's top: every check passed with `--release` but `levels`, run beside the tile's new run, which passed alone after it; the ECO's top: `SIGNOFF PASS`, 31 checks with `--release` | top and ECO whole runs |
+| Top sign-off (every check), release 1.5's top and the ECO's | `SIGNOFF PASS` | release 1.5's top: `SIGNOFF PASS`, 30 checks with `--release`; the ECO's top: `SIGNOFF PASS`, 31 checks with `--release` | top and ECO whole runs |
 | ECO against release 1.5's routed top | `[frozen]` ports, pins, pin order, outline, clock tree, placement (the three new flops and the two removed gates listed); at most 24 cells added, none moved, at most 43 nets rerouted; top timing at least release 1.5's less 2 ps | pass: 24 cells added, 0 moved, 2 removed, 43 nets rerouted; top setup +30.7 ps (at least +28.9), hold +15.5 ps (+13.5); flat setup +30.7 ps, flat hold at FF +8.7 ps, as release 1.6 | ECO whole run (`frozen`, `goals`), `make check-flat` |
 | Equivalence of the ECO's top with the patched RTL | every register and output | 5,805 of 5,805 registers, 113 of 113 outputs, with `scan_en` at 0 | ECO whole run (`equiv`) |
 | CMD writes as the core enters reset | every write answered 1 runs exactly once (interface, section 8.1) | pass: 16 writes at the first two ring edges after `rst_n` falls answered 1 and run once, writes from the third edge refused | reset bench, run `edges` |
 | CMD writes as the ring enters reset | dropped, or run once where the core takes it first; never twice (interface, section 8.2) | pass: `ring_short` 220 of 220 dropped (resets of 30 to 40 ns, five phases, alone and with `rst_n`); `ring_skew` 183 dropped and 37 run once, none twice, with either ring-side synchronizer a cycle late; the request toggle stays 0 in every ring end reset; release 1.7's RTL fails both runs (63 and 22 double starts) | reset bench, runs `ring_short`, `ring_skew` (run record "CMD writes answered as the ring enters reset") |
-| SRAM enables in scan shift | no SRAM access while `scan_en` is 1; contents kept through loads and captures under the pattern rules; no access at the edge where `scan_en` falls | shift and retention pass on the ECO's netlist (3,550 shift edges with `ce_in` low; 54 words kept through 3 loads, 2 captures and a reset); boundary was still running at this writing | `make check-sram-shift check-sram-retention check-sram-boundary` (Verilator) |
+| SRAM enables in scan shift | no SRAM access while `scan_en` is 1; contents kept through loads and captures under the pattern rules; no access at the edge where `scan_en` falls | pass on the ECO's netlist: 3,550 shift edges with `ce_in` low; 54 words kept through 3 loads, 2 captures and a reset; no access at 52 watched edges from the last shift edge until the core leaves reset | `make check-sram-shift check-sram-retention check-sram-boundary` (Verilator) |
 | Core clock, setup at SS with OCV | slack >= 0 at 1111 ps; +10 ps for top and flat | tile +23.8 ps, top +30.7 ps, flat +30.7 ps (flat at FF +283.9 ps) | whole runs, `make check-flat` |
 | Hold at every corner | slack >= 0; flat at FF +10 ps | tile +11.0 ps, top +15.5 ps at FF, flat +8.7 ps at FF (**miss**, a scan link inside the four innermost tiles) and +25.7 ps at SS | same |
 | Clock skew across tiles and top | 100 ps; target 80 ps | 73.4 ps at SS, 61.3 ps at FF | `make check-skew` |
@@ -167,7 +163,7 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 | `make top-final` | release 1.5's top from synthesis to GDS: floorplan, placement and scan, clock tree and its ECO, routing, the clock alignment and the repair round on the routed database, the Vt swap, fill and extraction |
 | `make eco-final` | the ECO on release 1.5's final top, into `build/wge_top_eco/`: the patched RTL and its synthesis, the SRAM enable gates beside the SRAM pins and the command crossing's new cells beside its request flop (`flow/wge_top/eco_edit.tcl`), the changed nets routed with every other wire held, fill, extraction and GDS |
 | `make handoff` | the hand-off of both levels in `build/handoff/` (list below); the top's comes from the ECO's database |
-| `make -j3 signoff` | every level from the committed files, release 1.5's top and then the ECO on it, the command's whole runs with `--release` for the tile, release 1.5's top and the ECO's top (figures compared with `runs/signoff.csv`), and the project checks on the ECO's top; it fails at the end if any run or check missed, and on release 1.8 it fails on `check-skew` alone |
+| `make -j4 signoff` | every level from the committed files, release 1.5's top and then the ECO on it, the command's whole runs with `--release` for the tile, release 1.5's top and the ECO's top (figures compared with `runs/signoff.csv`), and the project checks on the ECO's top, in make's free job slots beside the whole runs; it fails at the end if any run or check missed, and on release 1.8 it fails on `check-skew` alone (279.8 min from a clean clone, with `build/` empty) |
 | `make -j2 power-corners` | the command's power and IR checks alone at SS and FF on the routed databases, each tile counted at its own power at that corner (`power-corners-eco` on the ECO's top) |
 | `make check-scan-tile check-scan-top check-reset-bench check-four-state check-slvt check-skew check-flat top-check check-top-floorplan check-view-insertion check-model-compare check-abstract check-handoff-sdc check-sram-shift check-sram-retention check-sram-boundary` | the project's own checks, on the ECO's top and RTL (`CHECK_TOP=build/wge_top` and `CHECK_RTL=rtl` give release 1.5's; `SRAM_NETLIST` names the netlist of the three SRAM checks) |
 | `make shift-power` | power and static drop in mode `shift` at TT for the tile, release 1.5's top and the ECO's top (about an hour) |
