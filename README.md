@@ -156,7 +156,7 @@ every result, and only `SIGNOFF PASS` from it is signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench` on release 1.5's top, `lock,design,bench,coverage,mutants` on the ECO's configuration (the patched copy of the RTL, with the reset bench and the SRAM hold bench), `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (26.1 min from a clean clone of commit a79954a with an empty HOME, exit status 0, beside the release 1.8 build's runs) |
+| `make ci` | the test command of CI (`.ci/run` calls it): model test, `signoff --only lock,design,bench` on release 1.5's top, `lock,design,bench,coverage,mutants` on the ECO's configuration (the patched copy of the RTL, with the reset bench and the SRAM hold bench), `lock,design,bench,coverage` on the tile, the tile through placement with its floorplan and constraint gates, and `signoff --early` on both levels (21.1 min from a clean clone of commit a68536a with an empty HOME, exit status 0) |
 | `make model-test` | reference model against hand-worked cases and numpy vectors |
 | `make lanes` | tile synthesis at one, two and three lanes |
 | `make tile` | tile to GDS, LEF and timing views |
